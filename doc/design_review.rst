@@ -1,0 +1,185 @@
+Sambre-SNC design review
+========================
+
+The plan was reviewed against the customer's requirements before design work, by
+working concrete cases through it: ordinary operation, limits, errors and mode changes,
+and the budgets. Findings R1 to R12 come from that review, and R13 to R17 from a second
+review of the specification's own hazards. Each fix is part of the Sambre-SNC
+specification or of its interface note.
+
+Bench runs are named by their plusargs (``+test=NAME``). Layout runs are recorded in
+``runs/``. A run marked planned has not been run yet. Nothing in this table has been
+run so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 32 25
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - high
+     - In a continuous read, page N + 1 is corrected long before the host finishes
+       page N. Switching to it when it is corrected splices two pages in one stream;
+       waiting for CS# instead never frees page N's buffer, so the read stalls for
+       good.
+     - A READY role between LOADING and HOST. The core publishes the next buffer and a
+       ready flag in advance, the SCK side switches at the column wrap and returns a
+       page-done count, and a wrap with no ready page gives FFh and CRNR.
+     - ``+test=workload`` (four pages, every byte across every wrap), ``+test=review``
+       (slow array that misses the wrap). Planned.
+   * - R2
+     - high
+     - Status crossing on a single toggle: during tR with SCK stopped, OIP rises and
+       falls again, the SCK side sees no change and reports the old state, and a
+       following read streams the previous page. WEL and P_FAIL are lost after a 10h
+       the same way.
+     - Held status fields that cross together as one snapshot, announced by begin and
+       end toggles, so that any number of updates shows as a change.
+     - ``+test=crossings`` (13h and 10h polled with SCK stopped, and polled straight
+       after the command), ``+test=program``. Planned.
+   * - R3
+     - high
+     - A synchronizer on SCK has no edges before a command begins, so an octal 0Fh C0h
+       sent 30 ns after 13h reads OIP = 0, and an octal opcode right after the Set
+       Feature that selects x8 is decoded as x1.
+     - SCK-side busy flag set on the busy command's own last edge and cleared by the
+       core's completion count. The I/O mode lives in the SCK domain. Get Feature has
+       2 dummy cycles in x8 to leave room for the synchronizer.
+     - ``+test=crossings`` (back-to-back commands at the shortest CS# high time in x1,
+       x4 and x8), ``+test=reset_host`` (Get Feature straight after 13h). Planned.
+   * - R4
+     - high
+     - No reset reaches the SCK half of the crossings. Reset by CS#, a 13h that ends
+       just before CS# rises is lost. Reset by nothing, a core reset alone replays the
+       last command (a second program) and restarts the load queue's read pointer
+       against a write pointer that kept counting, so stale bytes land in the cache.
+     - Persistent SCK state (counts, queue pointers, busy flag, I/O mode) is reset by
+       ``rst_n`` and released while CS# is high. Only per-command state is reset by CS#.
+       ``rst_n`` forces the SCK side busy.
+     - ``+test=reset_core``, ``+test=reset_all`` (first command after each reset
+       checked), four-state simulation after reset. Planned.
+   * - R5
+     - high
+     - An erased page (all ones) is not a codeword, because the order of alpha
+       (16,383) does not divide 8,448, so its syndromes are not zero and it reads as
+       uncorrectable or with bits changed.
+     - Stored parity carries a constant offset that makes all ones a codeword. The
+       decoder removes it before the syndromes.
+     - ``+test=erased`` (0, 16 and 17 flips per codeword), model self-check of the
+       offset. Planned.
+   * - R6
+     - medium
+     - An octal 06h has a single SCK edge, so a decoder that acts one edge late never
+       sets WEL. A 13h whose last edge is 3 ns before CS# rises may be taken for an
+       aborted one if the CS# synchronizer fires first.
+     - Every command completes on its own last edge. The CS# synchronizer to clk has
+       one stage more than the command count.
+     - ``+test=reset_host`` (one-edge octal commands, CS# right after the last edge),
+       ``+test=crossings``. Planned.
+   * - R7
+     - medium
+     - Codeword 0's corrections come out while the page is still filling, and with
+       back-to-back reads a correction meant for page N can land in page N - 1's
+       buffer. A lane can have 32 corrections waiting.
+     - Every correction carries its buffer index. Fill writes and corrections share
+       the LOADING buffer's port 0, corrections first. The queue holds 2t entries, and
+       a full queue stalls the Chien search, counted in the lane time.
+     - ``+test=review`` (back-to-back page reads with 16 errors in every codeword),
+       ``+test=workload``. Planned.
+   * - R8
+     - high
+     - The east column (424 x 1,713 um, 0.73 mm2) cannot hold the lanes: at the 55%
+       rule it would be 128% full, and still 80% at 8.76 um2 a cell.
+     - Lane regions take the east column, the east part of the south band and the
+       channel ends beside the port-0 corners. No region above 65% after synthesis.
+     - Placed run (``runs/``): density per region from the floorplan check.
+       Routed run (``runs/``): congestion at global route. Planned.
+   * - R9
+     - medium
+     - The macro rows need about 1,630 um of height, leaving 83 um spare, so channels
+       cannot grow, and a 55% outline below 3.98 mm2 cannot hold the rows at all.
+     - Channel heights are set from their pin and track counts. If the 55% outline is
+       too small, the macros are rearranged or rotated and the rule is kept.
+     - Placed run (``runs/``) at the frozen outline, with global-route overflow.
+       Planned.
+   * - R10
+     - medium
+     - The throughput check divided the page time after the last beat by the
+       codewords per lane. The fill overlap hides a slow lane: one lane at 1,560
+       cycles a codeword would pass.
+     - The testbench reports ``lane_cycles``, one lane on one codeword from the solver
+       taking the syndromes to the last correction written, and the limits hold its
+       largest value over all runs to 1,150.
+     - ``+test=workload`` (16 errors in every codeword, ``FIGURE lane_cycles``).
+       Planned.
+   * - R11
+     - low
+     - With the macros mirrored, two port-1 address pins of each 512x32 and four of
+       each 256x32 end up on the south edge, near the west end, in the channel meant for
+       the row above's port 0.
+     - They are fed through the 60 um gaps between macros and counted in the channel
+       budgets.
+     - Placed run and routed run (``runs/``): pin access and global route around the
+       macros. Planned.
+   * - R12
+     - none
+     - The cell limit is 166,000, twice the planned 83,000, so the size check would
+       pass far above the plan.
+     - No change. The ceiling is twice the estimate on purpose, because synthesis
+       settings alone move the count by about half. The planned size is met through
+       LANES, chosen at the first synthesis.
+     - Synthesis cell count recorded in ``runs/``. Planned.
+   * - R13
+     - high
+     - The host raises CS# right on the last SCK edge of a 13h. The CS# reset reaches
+       the phase counter before the delayed SCK edge reaches the queue write flop,
+       which then samples the counter already cleared, so the command is lost.
+     - Per-command state is reset through ``cs_reset_delay``, longer than SCK insertion
+       plus hold at every corner. A hold check of the paths from ``host_cs_n`` through
+       the reset pins and reset-to-Q arcs to the flops they feed, at both corners, by
+       the project's own script.
+     - Routed run (``runs/``): the project's CS# hold check at the slow and fast
+       corners. ``+test=reset_host`` for the function. Planned.
+   * - R14
+     - high
+     - ``hrst_n`` falls while a D8h's row is being remapped. An asynchronous clear
+       changes the entry between match and spare-block select, and the erase goes to
+       a wrong block; a command after the clear goes to the bad block itself.
+     - The fall is synchronized to clk, new array commands are blocked, a remap in
+       progress finishes, then the table and registers clear synchronously. The core
+       stays blocked until ``CONTROL.READY`` is set again. ``hrst_n`` is at least 4
+       hclk cycles, which covers the sequence.
+     - ``+test=reset_fabric`` (``hrst_n`` during a remapped erase, at its minimum
+       length), ``+test=reset_all``, ``+test=ahb_remap``. Planned.
+   * - R15
+     - high
+     - An octal 13h ends and the core finishes it while SCK is stopped. The host's
+       one-edge 06h then meets an SCK busy flag that has had no edge to clear. If that
+       flag rejected it, WEL would stay 0 and the following 10h would be ignored.
+     - Short commands always go to the core, which accepts or ignores them by its own
+       busy state. Only Read From Cache tests the flag, at its first dummy edge, after
+       enough edges of its own.
+     - ``+test=reset_host`` (one-edge octal 06h after a busy command with SCK
+       stopped), ``+test=crossings``. Planned.
+   * - R16
+     - high
+     - Continuous read over an uncorrectable page followed by a clean prefetched page.
+       If ECCS followed the last corrected page, the clean prefetch would replace the
+       uncorrectable report at CS# rise and the host would take bad data as good.
+     - ECCS is the worst over the pages actually streamed since the 13h, held after
+       CS# rises until the next read, and a dropped prefetch never counts.
+     - ``+test=review`` (uncorrectable middle page, clean prefetched page),
+       ``+test=workload`` (ECCS after CS# rises). Planned.
+   * - R17
+     - medium
+     - The respin's REFRESH bit compared with ``ECC_THRESHOLD``. A sequencer that sets
+       another threshold for the host's ECCS would move the refresh point away from 14
+       corrections.
+     - REFRESH decodes 14 or more directly from the page's largest sector count,
+       independent of the threshold, and is cleared by a ``STATUS`` read.
+     - Respin bench with the patch applied (``+test=page_read`` at counts 13, 14 and
+       15) and equivalence checking of the ECO. Planned, after base sign-off.

@@ -1,0 +1,908 @@
+Sambre-SNC specification
+========================
+
+Sambre-SNC is the host interface and on-die ECC controller of a stand-alone serial NAND
+die. It sits between the SPI pins and the die's array sequencer, in sky130 (``sky130hd``
+cells) at 100 MHz, as one flat block with about 83,000 standard cells and nine SRAM
+macros. The host reads and programs 4,352-byte pages through three page buffers that
+rotate between filling from the array, correcting and serving the host. Every page
+written to the array is BCH-encoded on the way out, and every page read back is
+corrected in its buffer before the host may read it. The die's sequencer configures the
+block over AHB-Lite at power-up.
+
+What is seen at the ports and in the registers is given in the Sambre-SNC interface,
+which is the reference for pin timing and for the outcome of requests that meet. This
+note gives the structure, the rules the RTL follows and the physical plan. The findings
+of the design review and their fixes are kept in the Sambre-SNC design review.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 54 16
+
+   * - Unit
+     - Clock
+     - Content
+     - Cells (estimate)
+   * - ``ecc_lane`` x LANES
+     - clk
+     - Syndromes (16 odd syndromes of 14 bits, 16 bits a cycle), inversionless
+       Berlekamp-Massey solver for t = 16, Chien search over 8 positions a cycle with
+       the shortened-code start, root count and verdict, correction queue of 32
+       entries.
+     - 30,000 each
+   * - ``host_if``
+     - sck, clk
+     - Command decoder (opcode, address, dummy and data phases in x1, x4 and x8), I/O
+       mode feature, SCK busy flag, port-1 reads of the buffers, lane mux and output
+       registers, and both halves of every crossing between sck and clk.
+     - 3,000
+   * - ``page_ctrl``
+     - clk
+     - Buffer roles, page read, continuous read, program execute, erase, status and
+       feature fields, background clear.
+     - 3,000
+   * - ``fill_path``
+     - clk
+     - Array read channel into the LOADING buffer, syndrome feed to the lanes.
+     - 1,500
+   * - ``bch_encoder``
+     - clk
+     - 224-bit remainder, 16 bits a cycle, inline on the array write channel.
+     - 4,000
+   * - ``fix_arbiter``, ``buffer_port`` x3
+     - clk
+     - Corrections as read-modify-write on the LOADING buffer's port 0, port-0
+       multiplexers.
+     - 3,000
+   * - ``array_if``, ``bbt_remap``
+     - clk
+     - Array port registers, command channel, block remap of every command.
+     - 3,000
+   * - ``ahb_slave``, ``bad_block_table``
+     - hclk
+     - Register file and the 64-entry table in flops.
+     - 6,000
+
+The logic outside the lanes is about 23,000 cells, so LANES = 2 gives about 83,000.
+LANES (1 to 3) is fixed after the first synthesis at the value that comes nearest
+83,000. Codeword i goes to lane i mod LANES.
+
+A page read flows as follows:
+
+#. ``page_ctrl`` takes a 13h from the command queue, takes a FREE buffer into LOADING
+   and sends a read request through ``bbt_remap`` to ``array_if``.
+#. ``fill_path`` writes the 2,176 array beats into the buffer as 32-bit words and feeds
+   each codeword's 528 beats to its lane as they pass.
+#. The lane finishes its syndromes on the codeword's last beat, solves, searches and
+   hands its corrections, tagged with buffer and codeword, to ``fix_arbiter``, which
+   flips the bits in place through the buffer's port 0. Fixes have priority over fill
+   writes, and ``fill_path`` holds ``arr_rd_ready`` low meanwhile.
+#. When all four verdicts are in and ``fix_arbiter`` is idle for the buffer,
+   ``page_ctrl`` writes the ECC record (spare words 64 and 65), and the buffer becomes
+   READY, then HOST.
+#. ``host_if`` reads the HOST buffer through port 1 on SCK, with no other crossing on
+   the data path.
+
+A program execute reads the HOST buffer through port 0 in array stream order, passes
+the 514 message beats of each codeword through ``bch_encoder``, inserts the 14 parity
+beats and then the 64 beats of unprotected spare.
+
+Unit interfaces
+~~~~~~~~~~~~~~~
+
+All signals are on clk unless stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Between
+     - Signals
+   * - ``host_if`` to ``page_ctrl``
+     - Command queue read side: ``cmd_valid``, ``cmd_ready``, ``cmd_opcode[7:0]``,
+       ``cmd_addr[23:0]``, ``cmd_data[7:0]``. Load queue read side: ``load_valid``,
+       ``load_ready``, ``load_kind[1:0]``, ``load_value[12:0]``. ``page_done`` (one
+       pulse per wrap switch), ``cs_high`` (level, synchronized).
+   * - ``page_ctrl`` to ``host_if``
+     - Held status fields: ``st_oip``, ``st_wel``, ``st_efail``, ``st_pfail``,
+       ``st_eccs[1:0]``, ``st_cont``, ``host_buffer[1:0]``, ``next_buffer[1:0]``,
+       ``next_ready``, ``done_count[3:0]``, ``id_bytes[23:0]``.
+   * - ``host_if`` to the SRAMs (sck)
+     - Port 1 of the nine macros: read select per buffer, one shared word address per
+       macro size, ``dout1`` of every macro.
+   * - ``fill_path`` to ``ecc_lane``
+     - ``syn_valid``, ``syn_ready``, ``syn_data[15:0]``, ``syn_first``, ``syn_last``,
+       ``syn_buffer[1:0]``, ``syn_codeword[1:0]``. Beats are raw as read. The lane
+       removes the parity offset itself.
+   * - ``ecc_lane`` to ``fix_arbiter``
+     - ``fix_valid``, ``fix_ready``, ``fix_buffer[1:0]``, ``fix_codeword[1:0]``,
+       ``fix_bit[13:0]`` (stream bit position p).
+   * - ``ecc_lane`` to ``page_ctrl``
+     - ``done_valid`` (pulse), ``done_buffer[1:0]``, ``done_codeword[1:0]``,
+       ``done_count[4:0]``, ``done_fail``, ``done_cycles[10:0]``. Raised only after
+       every fix of the codeword has been accepted.
+   * - ``page_ctrl`` to ``bch_encoder``
+     - ``start`` (clears the remainder), ``in_valid``, ``in_data[15:0]``;
+       ``parity[223:0]`` (remainder with the offset applied, MSB first, valid after the
+       last message beat).
+   * - ``page_ctrl`` to ``bbt_remap`` to ``array_if``
+     - Request ``{op[1:0], row[16:0]}`` with valid and ready at each step.
+   * - ``ahb_slave`` to the core
+     - ``CONTROL.READY``, ``ECC_THRESHOLD``, ``TRIM_ID``, ``TRIM_CONFIG``, the clear
+       strobe of ``LANE_CYCLES``, ``remap_block``; back from the core the ``STATUS``
+       fields, ``ECC_SECTORS`` and ``LANE_CYCLES``.
+
+The queue entry formats are: command queue ``{opcode[7:0], addr[23:0], data[7:0]}``, 4
+entries; load queue ``{kind[1:0], value[12:0]}``, 16 entries, with kind 01 for the start
+of a 02h with its column, 10 for the start of an 84h with its column and 11 for a data
+byte in ``value[7:0]``.
+
+Page buffers
+------------
+
+Each buffer has two ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros (``data_lo`` for
+columns 0 to 2,047, ``data_hi`` for 2,048 to 4,095) and one
+``sky130_sram_1kbyte_1rw1r_32x256_8`` (``spare``), each behind a wrapper (``sram_512x32``,
+``sram_256x32``). Port 0 is on clk and port 1, read only, on sck. Read data leave a
+macro after the falling edge of its clock and are captured at the next rising edge.
+
+Word map, 32-bit words, little endian (column c at bits [8(c mod 4) + 7 : 8(c mod 4)]):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 22 46
+
+   * - Columns
+     - Macro
+     - Word
+   * - 0 to 2,047
+     - ``data_lo``
+     - c / 4
+   * - 2,048 to 4,095
+     - ``data_hi``
+     - (c - 2,048) / 4
+   * - 4,096 to 4,351
+     - ``spare``
+     - (c - 4,096) / 4, words 0 to 63
+   * - sector bytes
+     - ``spare``
+     - word 64: byte i = codeword i
+   * - page record
+     - ``spare``
+     - word 65: byte 0; bytes 1 to 3 are 0
+   * - unused
+     - ``spare``
+     - words 66 to 255
+
+The unified 11-bit buffer word address is 0 to 511 for ``data_lo``, 512 to 1,023 for
+``data_hi`` and 1,024 to 1,279 for ``spare``.
+
+Roles
+~~~~~
+
+Each buffer has one role: FREE, LOADING, READY or HOST. After ``rst_n`` buffer 0 is HOST
+and buffers 1 and 2 are FREE, and all three are cleared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - From
+     - To
+     - When
+   * - FREE
+     - LOADING
+     - The core sends an array read (13h or a continuous-read prefetch). It takes a
+       FREE buffer that is not clean if there is one, so that a clean buffer stays for
+       the next 02h. A clear in progress on that buffer stops.
+   * - LOADING
+     - READY
+     - All four verdicts are in, ``fix_arbiter`` is idle for the buffer and the ECC
+       record is written.
+   * - LOADING
+     - FREE
+     - A dropped prefetch, once its fill and correction are done.
+   * - READY
+     - HOST
+     - At once in a plain page read, while OIP is 1. At the wrap switch in a
+       continuous read (``page_done``).
+   * - READY
+     - FREE
+     - A dropped prefetch.
+   * - HOST
+     - FREE
+     - Another buffer becomes HOST.
+   * - FREE (clean)
+     - HOST
+     - The core takes the start entry of a 02h.
+
+A buffer that becomes FREE is cleared in the background: every word of its three macros
+is written to FFFF_FFFFh, the three macros in parallel, in 512 cycles. The buffer is
+clean once the clear is done, and the core allows 520 cycles for it. The core
+waits for a clean buffer before it acts on a 02h start entry. The host rule that keeps
+this wait away (5.2 us between such commands) is in the interface note.
+
+Port use by role:
+
+- LOADING: fill writes, correction read-modify-writes (priority), ECC record writes.
+- HOST: program-load byte writes (byte mask), program-execute reads, and port 1 reads.
+- READY: port 1 reads ahead of a wrap switch.
+- FREE: clear writes.
+
+Page format and BCH code
+------------------------
+
+A page is 4,096 data bytes and 256 spare bytes, carried as four codewords and 128
+unprotected spare bytes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Parameter
+     - Value
+   * - Field
+     - GF(2^14), primitive polynomial x^14 + x^5 + x^3 + x + 1 (402Bh), alpha = x
+   * - Correction
+     - t = 16
+   * - Codeword
+     - n = 8,448 bits, shortened from 16,383
+   * - Message
+     - k = 8,224 bits: 1,024 data bytes and 4 metadata bytes
+   * - Generator g(x)
+     - LCM of the minimal polynomials of alpha^1 to alpha^31, degree 224
+   * - Parity
+     - 224 bits, 28 bytes
+   * - Encoding
+     - Systematic: c(x) = m(x) x^224 + r(x), r(x) = m(x) x^224 mod g(x)
+
+Codeword i (i = 0 to 3) holds data columns 1,024i to 1,024i + 1,023, spare bytes 4i to
+4i + 3 as metadata and spare bytes 16 + 28i to 43 + 28i as parity. Spare bytes 128 to
+255 are not protected.
+
+Array stream of a page, 2,176 beats of 16 bits: for each codeword, 512 data beats, 2
+metadata beats and 14 parity beats (528 beats, 8,448 bits), then 64 beats of spare bytes
+128 to 255. Each codeword's syndromes are therefore complete at its own last beat. In a
+beat, bits [7:0] hold the byte at the lower (even) offset.
+
+Bit order: bytes in stream order, each MSB first. The first bit of a codeword (byte 0,
+bit 7) is the coefficient of x^8447 and the last parity bit is the coefficient of x^0.
+Within a beat, bits enter in the order [7] to [0], then [15] to [8]. Stream bit position
+p = 8 x (byte offset in the codeword) + (7 - bit in the byte), and its degree is
+8,447 - p. The parity bytes carry r(x) MSB first, so the first parity byte's bit 7 is
+r_223.
+
+Erased pages
+~~~~~~~~~~~~
+
+An erased page reads as all ones. All ones is not a codeword, because the order of alpha
+(16,383) does not divide 8,448, so the syndromes of an erased page are not zero. The
+stored parity is therefore offset:
+
+- P_OFF = r(all-ones message) XOR (224 ones).
+- Stored parity = r(m) XOR P_OFF. ``bch_encoder`` outputs the stored parity.
+- The lane XORs P_OFF into the 14 parity beats (beats 514 to 527 of the codeword) before
+  the syndromes.
+
+An all-ones codeword then decodes clean, and an erased page with up to 16 flipped bits
+per codeword reads FFh with the flips corrected. P_OFF is computed by the reference model
+(``model/bch.py``), and the RTL computes it with constant functions.
+
+Decoding
+~~~~~~~~
+
+- The verdict is uncorrectable when the solver's degree L is above 16 or the Chien root
+  count differs from L.
+- An uncorrectable codeword is left exactly as read. Its sector byte is 80h, and its
+  corrections are flushed from the queue, never written.
+- A correctable codeword has every root flipped in the buffer, parity and metadata bits
+  included, and its sector byte is the number of flips (0 to 16).
+- The page record byte is the largest sector count over the correctable codewords in
+  [4:0], with [7] set when any codeword is uncorrectable.
+
+ECCS is derived from the page record and ``ECC_THRESHOLD`` when the record is written:
+10 when [7] is set, 00 when the count is 0, 01 below the threshold, 11 at or above it.
+
+Host command set
+----------------
+
+The command set is SPI NAND in SDR, mode 0. The device samples DQ and launches outputs on
+rising SCK edges, and the host samples outputs on the next rising edge. The I/O mode
+feature sets the lane width of every phase. Pin timing, edge tables and the column map
+are in the interface note.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 12 18 38
+
+   * - Opcode
+     - Command
+     - Address bytes
+     - Dummy x1 / x4 / x8
+     - Where it is executed
+   * - FFh
+     - Reset
+     - 0
+     -
+     - Core. Clears WEL, ends a continuous read. Taken while busy.
+   * - 9Fh
+     - Read ID
+     - 1 (ignored)
+     - 1 / 1 / 1
+     - SCK side, from ``id_bytes``.
+   * - 06h, 04h
+     - Write Enable, Disable
+     - 0
+     -
+     - Core.
+   * - 0Fh
+     - Get Feature
+     - 1
+     - 1 / 1 / 2
+     - SCK side, from its copy of the held status fields.
+   * - 1Fh
+     - Set Feature
+     - 1
+     -
+     - D0h on the SCK side, B0h in the core.
+   * - 13h
+     - Page Read
+     - 3
+     -
+     - Core. Busy-making.
+   * - 0Bh, 03h
+     - Read From Cache
+     - 2
+     - 8 / 8 / 8
+     - SCK side through port 1. A stream-start entry goes to the core.
+   * - 02h, 84h
+     - Program Load, Random Program Load
+     - 2
+     -
+     - Core, through the load queue.
+   * - 10h
+     - Program Execute
+     - 3
+     -
+     - Core. Busy-making, needs WEL.
+   * - D8h
+     - Block Erase
+     - 3
+     -
+     - Core. Busy-making, needs WEL.
+
+Dummy rule: with A the edge that samples the last address bit and D the dummy count, the
+first output is launched on edge A + D. The 8 dummy cycles of Read From Cache in x8 fix
+the buffer-to-pin latency: the first byte leaves at most 8 SCK cycles after the last
+address bit, so no stage may be added on that path.
+
+Features are A0h (not implemented, reads 00h), B0h (configuration, [0] CONT), C0h
+(status: OIP, WEL, E_FAIL, P_FAIL, ECCS, CRNR) and D0h (I/O mode). Their bits are listed
+in the interface note.
+
+Command handling
+~~~~~~~~~~~~~~~~
+
+- The core takes command queue entries in order, and serves the load queue ahead of the
+  command queue. A Program Load that starts less than tSTATUS after an earlier
+  command's last edge may therefore act before that command. A host that polls OIP in
+  between never meets this.
+- The core takes one command queue entry at least every 4 cycles, busy or not, except
+  while a 02h start entry waits for a clean buffer.
+- While busy (OIP = 1), the core executes only FFh and ignores every other entry. For
+  an ignored busy-making command it still advances ``done_count``, so that the SCK busy
+  flag cannot stick. Load bytes taken while busy are dropped.
+- The core is busy during a busy-making operation, during the reset clear, and while
+  ``CONTROL.READY`` is 0.
+- A 10h or D8h with WEL at 0 is ignored the same way. An executed one clears its fail
+  bit when taken, and at its response writes the fail bit, clears WEL, clears OIP and
+  advances ``done_count`` in one cycle.
+- A continuous read ends at the first ``cs_high`` after a stream-start entry, or when
+  the core executes FFh, 13h, 10h, D8h, 02h or 84h.
+
+Continuous read
+~~~~~~~~~~~~~~~
+
+With CONT = 1 when a 13h is taken, the core reads page P as usual. Once P is HOST, it
+fetches P + 1 into a READY buffer and publishes ``next_buffer`` and ``next_ready``. One
+page is fetched ahead at a time.
+
+At the column wrap the SCK side switches to the published buffer and advances the
+page-done count. ``page_ctrl`` then makes that buffer HOST, frees the old HOST, clears
+``next_ready`` and fetches the next page. The SCK side decides at the wrap from the
+last status it took. A page takes far longer to stream than the cleared ``next_ready``
+takes to come back, so one publication never causes two switches.
+
+If ``next_ready`` is not set at the wrap, the SCK side sends FFh for the rest of the
+command and sets CRNR. CRNR is kept on the SCK side and cleared by the next 13h's last
+edge.
+
+ECCS in a continuous read (review case R16) is the worst, in the order 10, 11, 01, 00,
+over the pages streamed since the 13h: page P and each page that became HOST at a wrap.
+A prefetched page that is dropped never counts. The value is held after CS# rises until
+the next 13h. ``ECC_SECTORS`` follows every page that becomes READY, prefetched pages
+included.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 44 20
+
+   * - Clock
+     - Port
+     - Period
+     - Relation
+     - Uncertainty hold / setup
+   * - clk
+     - ``clk``
+     - 10 ns
+     - Core clock.
+     - 0.05 / 0.3 ns
+   * - hclk
+     - ``hclk``
+     - 20 ns
+     - clk divided by two outside the block, rising edges aligned with every other clk
+       edge. Timed as synchronous with clk.
+     - 0.05 / 0.3 ns
+   * - sck
+     - ``host_sck``
+     - 20 ns
+     - Asynchronous to both, stops between commands. Insertion at most 3.5 ns.
+     - 0.05 / 0.6 ns
+
+There are two modes. ``func`` has ``scan_en`` and ``test_mode`` at 0. ``shift`` has
+every clock at 40 ns (25 MHz) and ``scan_en`` and ``test_mode`` at 1.
+
+Clock trees: clk from the south edge over the whole die; sck from the west pin to the
+west band and the nine port-1 clock pins; hclk from the north edge to the AHB logic.
+Clock gating uses the ``clock_gate`` wrapper around ``sky130_fd_sc_hd__sdlclkp_1``, with
+``test_mode`` on its test enable, on each lane's wide register groups, each table entry
+and the wide core registers, plus the gates that synthesis infers.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - From, to
+     - What
+     - Scheme
+   * - sck to clk
+     - Complete commands
+     - Command queue of 4 entries, Gray pointers, two-flop synchronizers. Written on
+       the command's last edge. A Read From Cache writes a stream-start entry on its
+       first dummy edge when not busy.
+   * - sck to clk
+     - Program-load bytes
+     - Load queue of 16 entries, Gray pointers. The core writes one entry a cycle,
+       faster than the host's 50 MB/s.
+   * - sck to clk
+     - Wrap switches
+     - Gray page-done count, two-flop synchronizer.
+   * - clk to sck
+     - Status, completion count, next READY buffer, ID bytes
+     - Held fields framed by two toggles (see Status bridge). Any number of updates
+       while SCK is stopped shows at the first edges of the next command.
+   * - host_cs_n to clk
+     - End of a command
+     - Three-flop synchronizer to ``cs_high``, one stage more than the command
+       count, so a command completed on the edge before CS# rises is never taken for
+       an aborted one.
+   * - clk and hclk
+     - Registers, table, status
+     - Synchronous, timed by STA. The hclk side registers the core's outputs once.
+   * - rst_n, hrst_n
+     - Resets
+     - ``reset_sync``: asynchronous assertion, release after two edges.
+
+The command queue write pointer is the command request count of the plan. Every
+synchronizer is a ``sync_2ff`` or ``sync_3ff`` whose first stage feeds only its second.
+Crossing paths are bounded at one clk period by a maximum-delay constraint without
+hold checks.
+
+Status bridge
+~~~~~~~~~~~~~
+
+All status fields cross together, so every snapshot on the SCK side is a state that
+the core held. When the fields change, the core side flips a begin toggle, loads the
+held register two cycles later and flips an end toggle two cycles after that. The held
+fields and both toggles pass a two-flop synchronizer on sck, and the SCK side takes a
+snapshot only on an edge where the two toggles agree. Each change of the held register
+is framed by 20 ns on both sides, more than the 10 ns bound on the crossing paths, so a
+snapshot never catches the register in motion. An update takes 6 cycles, and a change
+that comes during one is carried by the next. The snapshot resets to OIP = 1.
+
+SCK busy flag (review cases R3 and R15)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+SCK stops between commands, so a value synchronized into the SCK domain is only as
+fresh as the edges of the current command allow. The SCK side therefore keeps a 4-bit
+count of issued busy-making commands, advanced on each one's last edge, and compares it
+with the core's ``done_count`` from the status snapshot. The flag is busy when they
+differ. The SCK side's OIP is the flag OR the snapshot's OIP, and the snapshot holds
+OIP = 1 while ``rst_n`` is low.
+
+A stale flag must not reject a command. The rules are:
+
+- Short commands (one-edge x8 commands included) always go to the core, which accepts
+  or ignores them by its own busy state.
+- Only Read From Cache acts on the SCK side's OIP, at its first dummy edge A + 1. That
+  edge is at least the fourth of the command (x8: opcode 1, address 2 and 3, test 4),
+  which leaves two edges for the synchronizer and one to take the snapshot.
+- Get Feature reports the same OIP. Right after a 13h, with no SCK edge in between, OIP
+  reads 1 because the flag was set on the 13h's own last edge.
+
+Get Feature in x8 has D = 2 for the same reason: the status byte is launched on edge 4,
+after the synchronizer (edges 1 and 2) and the capture (edge 3).
+
+Status latency
+~~~~~~~~~~~~~~
+
+tSTATUS (200 ns) in the interface note is the time from a command's last edge until a
+Get Feature sees its effect:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Time
+   * - SCK insertion and clock-to-output of the queue pointer
+     - 4 ns
+   * - Two-flop synchronizer on clk, with one edge lost to metastability
+     - 30 ns
+   * - Core takes the entry and updates the field
+     - 20 ns
+   * - Bridge update already under way finishes
+     - 60 ns
+   * - Bridge update of this change, to the end toggle
+     - 50 ns
+   * - Crossing path to the SCK synchronizer (bounded)
+     - 10 ns
+   * - Setup at the first edge of the Get Feature
+     - 4 ns
+   * - Total
+     - 178 ns
+
+We round this up to 200 ns.
+
+CS# reset of the SCK side (review case R13)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Per-command SCK state (phase, bit and dummy counters, opcode, address, column counter,
+output and enable registers) is reset asynchronously while ``host_cs_n`` is high,
+through ``cs_reset_delay``, a chain of ``sky130_fd_sc_hd__dlygate4sd3_1`` cells marked
+dont_touch. Persistent SCK state (I/O mode, CRNR, busy count, queue pointers, page-done
+count, status copy) is reset by ``rst_n`` only.
+
+A CS# rise right after the last edge must not clear the per-command state before that
+edge has been captured by the persistent flops it feeds (the queue write, the busy
+count, the I/O mode). The delay is therefore longer than the SCK insertion plus hold at
+every corner. The check is a hold (minimum delay) timing check of the paths from
+``host_cs_n`` through the delay, the reset pins of the per-command flops and their
+reset-to-Q arcs to the flops they feed, with ``host_cs_n`` at its 0 ns minimum input
+delay against sck. It is made by the project's own script at the slow and the fast
+corner with preset and clear arcs enabled (``sta_preset_clear_arcs_enabled``), and it
+passes when every such path has positive hold slack.
+
+The same paths have an upper bound. A CS# rise 7 ns (tCHS) before an edge must exclude
+that edge, and the CS# fall 7 ns (tSU) before the first edge must release the state in
+time. Both are setup and recovery checks against sck with the 13 ns input delay. The
+number of delay cells is chosen so that both bounds hold at both corners.
+
+Resets
+------
+
+Each reset alone
+~~~~~~~~~~~~~~~~
+
+- ``rst_n`` resets the core (clk domain) through ``reset_sync``, and the persistent SCK
+  state directly. The SCK side is forced busy and takes no command, and the array port
+  drives no valid and no ready. After release the core clears all three buffers with
+  OIP = 1, then loads CONT from ``TRIM_CONFIG[0]``. The register file and the table are
+  not touched, so the block resumes with the same remaps.
+- ``hrst_n`` resets the AHB interface through ``reset_sync`` on hclk, and clears the
+  register file and the table by the sequence below. The core keeps its buffers and
+  status, finishes any array operation in progress, and is busy until the sequencer
+  sets ``CONTROL.READY`` again. A continuous read in progress meets a miss at its next
+  wrap, since no prefetch can start.
+- ``host_cs_n`` high resets the per-command SCK state and ends the command. Nothing else
+  is reset.
+
+``rst_n`` is released only while CS# is high and SCK is idle, because the persistent SCK
+flops are released directly by it. The interface note gives the 30 ns before and after.
+
+The clear under hrst_n (review case R14)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``hrst_n`` alone must never send a command to the wrong block. Clearing the table
+asynchronously could change an entry in the middle of a lookup, and a command after the
+clear would go to the bad block itself. The sequence is:
+
+#. The fall of ``hrst_n`` is synchronized to clk and raises ``remap_block``.
+#. ``page_ctrl`` starts no new request while ``remap_block`` is high or
+   ``CONTROL.READY`` is 0. A request already in the remap finishes with the table as it
+   was. The remap counts as in progress until its result has been taken into the array
+   port register. That register is always free when a request starts, since only one
+   array operation is outstanding, and it then holds the command for ``arr_cmd_ready``
+   for as long as the sequencer wants, without the table.
+#. Once no remap is in progress, the table (valid bit, bad block, spare block of every
+   entry) and the registers are cleared on the next hclk edge, synchronously.
+#. From then ``CONTROL.READY`` is 0, so the core stays blocked until the sequencer has
+   reloaded the table and set it again.
+
+The clear path (its synchronizer on clk and the clear request) is not held in reset by
+``rst_n``. While ``rst_n`` is low no request is in the remap, so the clear goes ahead
+within the same bound.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+``rst_n``, 2 clk cycles. Its assertion is asynchronous on every flop of the clk and SCK
+domains, so it acts within a gate delay and has no pipeline to drain. It must still be
+seen on clock edges by two kinds of synchronous logic: the array sequencer, which resets
+with it and samples it on clk (one edge), and the hclk registers that copy core state
+(``STATUS``, ``ECC_SECTORS``, ``LANE_CYCLES``), which must take the reset values at least
+once (one hclk edge). hclk edges come every 2 clk cycles, so 2 clk cycles (20 ns) covers
+both.
+
+``hrst_n``, 4 hclk cycles. Counted in clk cycles from F, the first edge that samples
+``hrst_n`` low (an hclk edge, and a clk edge):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - clk cycles
+   * - Two-flop synchronizer on clk raises ``remap_block``
+     - 2
+   * - A request issued just before the block passes both remap stages and is taken
+       into the array port register
+     - 3
+   * - Idle registered as the clear request, taken by the next hclk edge
+     - 1
+   * - Total, so the clear lands on hclk edge F + 3
+     - 6
+
+F is an hclk edge, so F + 6 clk cycles is an hclk edge too. When ``hrst_n`` falls early
+enough to be seen on the clk edge before F, everything comes one cycle sooner.
+
+The clear must be done before ``hrst_n`` rises, so that the first transfer after the
+reset already sees the cleared registers: ``hrst_n`` is sampled low on hclk edges F to
+F + 3, 4 hclk cycles (80 ns). Its release then takes 2 more hclk edges through
+``reset_sync``, and the first transfer is taken on the third.
+
+``host_cs_n`` high, 30 ns. Three needs are covered:
+
+- ``cs_high`` must see every high period, because it ends a continuous read. CS# is
+  asynchronous to clk, so at least one clean sample and one that may go metastable need
+  2 clk periods. With the skew between the rise and fall paths of the delay line added,
+  we take 3 clk periods, 30 ns.
+- The per-command reset passes the delay line (a few ns at the slow corner) and must
+  hold every per-command flop in reset before CS# falls again, well within 30 ns.
+- The command queue: a command takes at least tCSH plus one SCK period, 50 ns, and the
+  core takes an entry at least every 4 cycles (40 ns), so the 4-entry queue never fills.
+
+Throughput
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step (core cycles)
+     - Cycles
+   * - Page fill, 2,176 beats of 16 bits
+     - 2,176
+   * - Syndromes, during the fill
+     - 0 after the codeword's last beat
+   * - Berlekamp-Massey, 16 iterations
+     - at most 40
+   * - Chien search, 8,448 positions at 8 a cycle
+     - 1,056
+   * - Hand-off, start-up and last correction write
+     - at most 16
+   * - Lane time per codeword (limit 1,150)
+     - at most 1,112
+   * - Host streaming one page, x8 at 50 MHz (4,352 x 20 ns)
+     - 8,704
+
+The lane time runs from the solver taking the syndromes to the last correction written,
+or to the uncorrectable verdict, and includes any stall on the correction queue. The
+testbench prints it as ``FIGURE lane_cycles N`` and the sign-off limit holds the largest
+over all runs to 1,150.
+
+With LANES = 2 and the array sending a beat a cycle, codeword 1 ends at beat 1,056 and
+its lane is done by 1,060 + 1,150 = 2,210. Codeword 3 ends at beat 2,112 and is taken by
+its lane by cycle 2,210 at the latest, so it is done by 3,360. The last beat is 2,176,
+and with the record writes the page is READY by 2,176 + 1,194. The status bridge needs
+up to 11 more cycles to publish it, which gives the 1,250 cycles of the interface note.
+Array stalls only spread the codewords further apart.
+
+A continuous read then fetches the next page in about 5 + 2,176 + 1,194 = 3,375 cycles
+against 8,704 for streaming a page, so the array may send its beats at down to about 30%
+of the clk rate (7,444 cycles a page) before the host sees a miss. A stream that starts
+right after the 13h at a column above about 2,660 reaches its first wrap before page
+P + 1 can be ready.
+
+With LANES = 1 the four codewords share one lane and a page is READY about 2,970 cycles
+after its last beat, still within the streaming time.
+
+Timing budgets
+--------------
+
+- Host output: 20 ns less the 13 ns output delay leaves 7 ns from the SCK edge at the
+  pin, less 0.6 ns of uncertainty. SCK insertion (at most 3.5 ns), clock-to-output and
+  the wire to the west edge fit in 6.4 ns. The output and enable registers sit beside
+  their pins with the lane mux ahead of them and only wire after them.
+- Host input: data arrive 13 ns after the edge and are captured 7 ns later. With a
+  minimum input delay of 0, each input needs hold delay equal to the insertion delay.
+- Array: 4.5 ns of 10 ns each way, so the array port is registered at the south edge
+  with no logic between pin and register.
+- AHB-Lite: 8 ns of 20 ns each way, registered at the north edge.
+- SRAM reads on clk: data leave about 5.5 ns after the rising edge, which leaves about
+  4 ns for the wire and the capture register. Every port-0 read lands in a register in
+  the channel below the macro. The macros' Liberty is typical only, so their paths carry
+  a 10% derate and their figures are estimates.
+- Corners: ss at 1.60 V and 100 C for setup, with hold also at ff, and 5% on-chip
+  variation.
+
+Floorplan
+---------
+
+The block is one flat level. The nine macros take 52% of the outline, and hard lanes of
+about 0.5 mm2 each would strand most of the channel area, so the lanes are placed flat in
+regions.
+
+Outline
+~~~~~~~
+
+The outline is a 3:2 rectangle, first 4.40 mm2 (2,570 x 1,713 um), and is fixed at RTL
+freeze from a starting utilization of 55%. Utilization counts the standard-cell area
+with scan, spare and tap cells, before the clock tree and repair, over the core less the
+macros and their halos.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Size
+   * - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - 683.1 x 416.54 um, 0.285 mm2
+   * - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - 479.78 x 397.5 um, 0.191 mm2
+   * - Nine macros, 3 x (2 x 0.285 + 0.191)
+     - 2.28 mm2
+   * - Row width, 479.78 + 60 + 683.1 + 60 + 683.1
+     - 1,966 um
+   * - Stack height, 160 + 3 x 416.54 + 2 x 110
+     - 1,630 um
+   * - North band left at 1,713 um
+     - 83 um
+   * - Area left for cells, 4.40 - 2.28
+     - 2.12 mm2, 1.17 mm2 of cells at 55%
+
+A 3:2 outline below about 3.98 mm2 is less than 1,630 um tall and cannot hold the stack.
+If the 55% rule gives a smaller outline, the macros are rearranged or rotated and the
+rule stands.
+
+Regions
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Region
+     - Place
+     - Content
+   * - West band
+     - x 0 to 180 um
+     - Host pins at mid-height, output and enable registers beside them, command
+       decoder, read mux from the three buffers.
+   * - Buffer rows
+     - x 180 to 2,146 um
+     - One row per buffer, [256x32][512x32][512x32] from west to east with 60 um gaps.
+       Every macro is mirrored about its vertical axis (MY), so port 1's data and clock
+       pins face north with its address pins at the west end, and port 0's data pins
+       face south with its address and control pins at the east end.
+   * - South band
+     - y 0 to 160 um
+     - Array pins and registers, fill path, encoder, port-0 logic of buffer 0.
+   * - Channels
+     - 110 um between rows
+     - Port 1 of the row below (sck, towards the west) and port 0 of the row above
+       (clk, towards the east).
+   * - North band
+     - above the top row
+     - Port 1 of buffer 2, AHB and scan pins.
+   * - East column
+     - x 2,146 to 2,570 um
+     - Lane logic beside the port-0 corners, AHB slave and table at the top.
+
+The east column alone is 424 x 1,713 um, 0.73 mm2, against about 0.9 mm2 that two lanes
+need at 55%. Each lane therefore gets a placement region made of the east column, the
+east part of the south band and the east ends of the channels next to the port-0
+corners. No region may pass 65% after synthesis. Their Chien sums are kept out of the
+west two thirds of the channels, which carry the SRAM ports and their registers.
+
+After MY, a few port-1 address pins sit on the south edge of each macro near its west
+end (``addr1[8:7]`` of the 512x32, ``addr1[7:4]`` of the 256x32). They are fed through
+the 60 um gaps and counted in the channel budgets. Each channel carries about 370 macro
+pins. Channel heights are set from the pins and tracks that each carries. If global
+routing overflows there, the macros are rearranged rather than the lane regions
+squeezed.
+
+Pins by side
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 66 20
+
+   * - Side
+     - Ports
+     - Pins
+   * - West
+     - ``host_sck``, ``host_cs_n``, ``host_dq_in[7:0]``, ``host_dq_out[7:0]``,
+       ``host_dq_oe[7:0]``, at mid-height
+     - 26
+   * - South
+     - ``arr_*``, ``clk``, ``rst_n``
+     - 61
+   * - North
+     - ``ahb_*`` (towards the east end, over the AHB logic), ``hclk``, ``hrst_n``,
+       ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 122
+
+Power grid
+~~~~~~~~~~
+
+Standard cells take power from met1 rails. met4 carries vertical straps and met5
+horizontal straps, which also cross every macro's met4 ring and connect to it. Signals
+stay on met1 to met4. The macros' supplies are ``vccd1`` and ``vssd1``. Static IR drop is
+at most 3% per rail, 54 mV at 1.8 V, with 6 mW taken for each SRAM (54 mW, 30 mA for the
+nine). The block is flat, so the whole 3% belongs to this level; the chip shares out its
+own budget above it.
+
+Test and spare cells
+~~~~~~~~~~~~~~~~~~~~
+
+- Full scan, 16 chains, stitched by location and kept within one clock domain, spare
+  flops included. No chain ends on the first stage of a synchronizer.
+- Spare groups (flop, NAND, NOR, mux, inverter) sit on a grid, so that no cell is more
+  than 100 um from one, for 2 to 3% of cell area. Each group's flop is on the clock and
+  the scan chain of the logic around it, and its reset pin on that domain's
+  synchronized reset, so that a flop used by an ECO resets like its neighbours.
+
+Metal-only respin
+-----------------
+
+After base sign-off everything through li1 is frozen. The respin uses spare cells only,
+moves none, and makes two changes of at most 30 gates each. Both revisions ship, so the
+base RTL and scripts stay as they are; the respin is a patch and an ECO script with its
+own sign-off under the same limits.
+
+#. Octal fast read takes 10 dummy cycles instead of 8. The dummy counter is already 4
+   bits wide in the base, so only the compare constant for Read From Cache in x8
+   changes. x1, x4 and every other command keep their dummy counts, and the busy test
+   stays at edge A + 1.
+#. Sticky REFRESH bit, ``STATUS[16]`` (review case R17). It is set when a page becomes
+   READY and its page record count [4:0] is 14 or more. The compare is decoded directly
+   from the count (``count[4] | count[3] & count[2] & count[1]``, since the count is at
+   most 16) and does not use ``ECC_THRESHOLD``, so a threshold set by the sequencer
+   cannot move it. An uncorrectable codeword does not set it. An AHB read of
+   ``STATUS`` returns it and clears it, and a page that sets it in the same cycle wins.
+   The flop is a clk spare near the AHB logic and is cleared by ``rst_n``. The base
+   ``STATUS`` read decode is reused.
+
+Each change is proven equivalent to the changed RTL and signed off again.
