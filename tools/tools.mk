@@ -1,0 +1,87 @@
+# TARGETS
+#   synth            netlist and cell count by unit
+#   place            floorplan, scan, spares, placement, placed DEF and timing
+#   route            through detailed routing
+#   final            through the GDS, with final.def and final.gds
+#   layout-picture   PNG of the placed design
+#   layout-STEP      one stage of the layout flow (floorplan, place, cts, ...)
+# VARIABLES
+#   BUILD            build folder (build)
+#   SYNTH_FILES      RTL sources (design.json, else rtl/*.sv)
+#   SYNTH_THREADS    synthesis threads (8)
+#   LAYOUT_CORES     layout threads (8)
+#   LAYOUT_SEED      placement seed (0)
+
+BUILD ?= build
+SYNTH_THREADS ?= 8
+LAYOUT_CORES ?= 8
+LAYOUT_SEED ?= 0
+TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT := $(abspath $(TOOLS_DIR)/..)
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+OPENROAD ?= openroad
+
+SYNTH_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT)/design.json"))["files"]))' 2>/dev/null || echo rtl/*.sv)
+SYNTH_UNITS ?= ecc_lane host_if page_ctrl fill_path fix_arbiter program_path bch_encoder bbt_remap array_if ahb_slave bad_block_table buffer_port
+SYNTH_DIR := $(BUILD)/synth
+NETLIST := $(SYNTH_DIR)/sambre_snc.v
+SDC := $(PROJECT)/constraints/sambre_snc.sdc
+
+# SYNTHESIS
+synth: $(NETLIST)
+
+$(NETLIST): $(SYNTH_FILES) $(SDC) $(TOOLS_DIR)/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	cd $(PROJECT) && env -u SIGNOFF_MODE TMPDIR=/tmp EDA_NO_STAMP=1 \
+	    SYNTH_TOP=sambre_snc SYNTH_FILES="$(SYNTH_FILES)" SYNTH_KEEP_MODULES="$(SYNTH_UNITS)" \
+	    SYNTH_SDC=$(SDC) SYNTH_THREADS=$(SYNTH_THREADS) \
+	    SYNTH_OUT_DIR=$(abspath $(SYNTH_DIR)) SYNTH_REPORT_DIR=$(abspath $(SYNTH_DIR)/reports) \
+	    $(GATESYN) --run-record $(abspath $(SYNTH_DIR)/run.json) $(TOOLS_DIR)/synth.tcl > $(abspath $(SYNTH_DIR)/synth.log) 2>&1
+
+# LAYOUT
+LAYOUT_DIR := $(abspath $(BUILD)/layout)
+LAYOUT_RESULTS := $(LAYOUT_DIR)/results/sky130hd/sambre_snc/base
+ORFS := env -u SIGNOFF_MODE $(MAKE) -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(LAYOUT_DIR) \
+    SNC_BUILD=$(abspath $(BUILD)) SNC_NETLIST=$(abspath $(NETLIST)) \
+    OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(LAYOUT_CORES) OR_SEED=$(LAYOUT_SEED) \
+    -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+# The layout starts from the synthesis netlist, so its own synthesis step is skipped. Make is
+# told to take the copies as old, so a new netlist clears the earlier layout.
+$(LAYOUT_RESULTS)/1_2_yosys.v: $(NETLIST) $(SDC)
+	rm -rf $(LAYOUT_DIR)/results $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports $(LAYOUT_DIR)/objects
+	mkdir -p $(LAYOUT_RESULTS)
+	cp $(NETLIST) $@
+	cp $(SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+place: $(LAYOUT_RESULTS)/1_2_yosys.v
+	$(ORFS) place
+	SNC_DB=$(LAYOUT_RESULTS)/3_place.odb SNC_DEF=$(LAYOUT_DIR)/placed.def \
+	    $(LAYPNR) -exit $(PROJECT)/flow/write_def.tcl > $(LAYOUT_DIR)/write_def.log 2>&1
+	SNC_DB=$(LAYOUT_RESULTS)/3_place.odb SNC_SDC=$(SDC) SNC_BUILD=$(abspath $(BUILD)) \
+	    SNC_REPORT=$(LAYOUT_DIR)/place_timing.txt PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+	    $(LAYPNR) -exit $(PROJECT)/flow/report_timing.tcl > $(LAYOUT_DIR)/place_timing.log 2>&1
+
+layout-%: $(LAYOUT_RESULTS)/1_2_yosys.v
+	$(ORFS) $*
+
+route: place
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
+	SNC_DB=$(LAYOUT_RESULTS)/6_final.odb SNC_DEF=$(LAYOUT_DIR)/final.def \
+	    $(LAYPNR) -exit $(PROJECT)/flow/write_def.tcl > $(LAYOUT_DIR)/write_final_def.log 2>&1
+	cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_DIR)/final.gds
+
+layout-picture: $(LAYOUT_DIR)/placed.png
+
+$(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/placed.def $(PROJECT)/flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen SNC_DEF=$< SNC_IMAGE=$@ SNC_BUILD=$(abspath $(BUILD)) \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+	    $(OPENROAD) -no_init -exit $(PROJECT)/flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
+
+.PHONY: synth place route final layout-picture
