@@ -1,0 +1,59 @@
+# Sambre-SNC: make (placed layout), make ci (the checks that gate a landing), make signoff (everything)
+SHELL := /bin/bash
+CONFIG := signoff/sambre_snc.toml
+PYTHON ?= python3
+VERILATOR ?= verilator
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
+
+include tools/tools.mk
+
+.PHONY: all ci check-model check-cases unit bench early floorplan-check signoff clean
+
+all: place layout-picture
+
+# MODEL
+check-model:
+	$(PYTHON) model/selfcheck.py --trials 60
+
+check-cases:
+	$(PYTHON) model/gen_cases.py --check
+
+# UNIT BENCHES
+UNIT_DIR := $(BUILD)/unit
+UNIT_BENCHES := ecc_lane_tb bch_encoder_tb host_if_tb core_page_read_tb core_program_tb core_page_ctrl_tb ahb_tb ahb_sram_model_tb
+
+unit: $(addprefix $(UNIT_DIR)/,$(addsuffix .pass,$(UNIT_BENCHES)))
+
+$(UNIT_DIR)/vectors.stamp: tests/unit/ecc_lane_vectors.py tests/unit/bch_encoder_vectors.py model/bch.py model/gf.py
+	mkdir -p $(UNIT_DIR)
+	$(PYTHON) tests/unit/ecc_lane_vectors.py $(UNIT_DIR)
+	$(PYTHON) tests/unit/bch_encoder_vectors.py $(UNIT_DIR)
+	touch $@
+
+$(UNIT_DIR)/%.pass: tests/unit/%.f tests/unit/%.sv $(UNIT_DIR)/vectors.stamp
+	rm -rf $(UNIT_DIR)/obj_$*
+	$(VERILATOR) --binary --timing -j 4 -Wno-fatal --top $* -Mdir $(UNIT_DIR)/obj_$* -f tests/unit/$*.f > $(UNIT_DIR)/$*.build.log 2>&1
+	$(UNIT_DIR)/obj_$*/V$* +vectors=$(UNIT_DIR) > $(UNIT_DIR)/$*.log 2>&1; status=$$?; tail -3 $(UNIT_DIR)/$*.log; \
+	    test $$status -eq 0 && grep -q '^PASS' $(UNIT_DIR)/$*.log
+	touch $@
+
+# SIGN-OFF GROUPS
+bench:
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+
+early: place
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --early $(LAYOUT_DIR)/placed.def --out $(BUILD)/signoff/early
+
+floorplan-check: place
+	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk $(LAYOUT_DIR)/placed.def
+
+# CONTINUOUS INTEGRATION
+ci: check-model check-cases unit bench place early floorplan-check
+
+# FULL SIGN-OFF
+signoff: final
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES)
+
+clean:
+	rm -rf $(BUILD)/*
