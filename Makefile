@@ -31,7 +31,7 @@ $(UNIT_DIR)/vectors.stamp: tests/unit/ecc_lane_vectors.py tests/unit/bch_encoder
 	$(PYTHON) tests/unit/bch_encoder_vectors.py $(UNIT_DIR)
 	touch $@
 
-$(UNIT_DIR)/%.pass: tests/unit/%.f tests/unit/%.sv $(UNIT_DIR)/vectors.stamp
+$(UNIT_DIR)/%.pass: tests/unit/%.f tests/unit/%.sv $(UNIT_DIR)/vectors.stamp $(wildcard rtl/*.sv) $(wildcard tb/models/*.v)
 	rm -rf $(UNIT_DIR)/obj_$*
 	$(VERILATOR) --binary --timing -j 4 -Wno-fatal --top $* -Mdir $(UNIT_DIR)/obj_$* -f tests/unit/$*.f > $(UNIT_DIR)/$*.build.log 2>&1
 	$(UNIT_DIR)/obj_$*/V$* +vectors=$(UNIT_DIR) > $(UNIT_DIR)/$*.log 2>&1; status=$$?; tail -3 $(UNIT_DIR)/$*.log; \

@@ -178,10 +178,13 @@ module host_cmd_decoder (
   assign io_mode_write = set_feature_edge && (address[7:0] == FEATURE_IO_MODE) && (byte_in[1:0] != 2'b11);
 
   // FIFO WRITES
-  assign cmd_push = short_edge
+  // An SCK edge while CS# is high finds the command state cleared and would decode DQ as a one-edge
+  // opcode, so pushes wait for the delayed clear to fall.
+  assign cmd_push = !cs_clear
+                 && (short_edge
                  || (last_address_edge && (is_busy_making || is_load || is_load_random))
                  || read_accepted
-                 || set_feature_edge;
+                 || set_feature_edge);
 
   always_comb begin
     cmd_entry = '0;
@@ -200,7 +203,7 @@ module host_cmd_decoder (
     end
   end
 
-  assign load_push = (last_address_edge || input_byte_edge) && (is_load || is_load_random);
+  assign load_push = !cs_clear && (last_address_edge || input_byte_edge) && (is_load || is_load_random);
 
   always_comb begin
     if (phase == PH_ADDRESS) begin

@@ -60,6 +60,7 @@ module host_if (
 
   // CS# CLEAR
   // The clear is held off in test mode so that scan shift in the SCK domain does not depend on host_cs_n.
+  // A core reset also clears the command state, so that no command is decoded and DQ stays off while rst_n is low.
   logic cs_delayed;
   logic cs_clear;
 
@@ -68,7 +69,7 @@ module host_if (
     .cs_clear (cs_delayed)
   );
 
-  assign cs_clear = cs_delayed && !test_mode;
+  assign cs_clear = (cs_delayed && !test_mode) || !rst_n;
 
   sync_3ff #(.RESET_VALUE(1'b1)) u_cs_sync (
     .clk   (clk),

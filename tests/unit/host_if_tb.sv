@@ -513,6 +513,17 @@ module host_if_tb;
     expect_cmd(8'h1F, {16'h0000, feature}, value);
   endtask
 
+  task automatic simple_silent(input int mode, input logic [7:0] opcode, input string what);
+    int count_before;
+    count_before = cmd_count;
+    send[0] = opcode;
+    transfer(mode, 1, 0);
+    #200;
+    if (cmd_count != count_before) begin
+      fail($sformatf("%s: command reached the core", what));
+    end
+  endtask
+
   task automatic simple(input int mode, input logic [7:0] opcode);
     send[0] = opcode;
     transfer(mode, 1, 0);
@@ -649,7 +660,13 @@ module host_if_tb;
       fail("cs_high not set in reset");
     end
     mode = MODE_X1;
-    expect_status(mode, 8'hFF, 8'h01, "status in reset");
+    send[0] = 8'h0F;
+    send[1] = 8'hC0;
+    transfer(mode, 2, wait_edges(mode, 1, 1));
+    if (first_launch() != -1) begin
+      fail("get feature answered while rst_n is low");
+    end
+    simple_silent(MODE_X8, 8'h06, "write enable while rst_n is low");
     expect_no_cmd("command in reset");
     rst_n = 1'b1;
     #50;
