@@ -8,8 +8,7 @@ review of the specification's own hazards. Each fix is part of the Sambre-SNC
 specification or of its interface note.
 
 Bench runs are named by their plusargs (``+test=NAME``). Layout runs are recorded in
-``runs/``. A run marked planned has not been run yet. Nothing in this table has been
-run so far.
+``runs/``. A run marked planned has no recorded result yet.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +39,8 @@ run so far.
      - Held status fields that cross together as one snapshot, announced by begin and
        end toggles, so that any number of updates shows as a change.
      - ``+test=crossings`` (13h and 10h polled with SCK stopped, and polled straight
-       after the command), ``+test=program``. Planned.
+       after the command), ``+test=review`` (one poll after 13h with SCK stopped),
+       ``+test=program``. Planned.
    * - R3
      - high
      - A synchronizer on SCK has no edges before a command begins, so an octal 0Fh C0h
@@ -50,7 +50,9 @@ run so far.
        core's completion count. The I/O mode lives in the SCK domain. Get Feature has
        2 dummy cycles in x8 to leave room for the synchronizer.
      - ``+test=crossings`` (back-to-back commands at the shortest CS# high time in x1,
-       x4 and x8), ``+test=reset_host`` (Get Feature straight after 13h). Planned.
+       x4 and x8), ``+test=reset_host`` (Get Feature straight after 13h),
+       ``+test=review`` (octal 06h right after the Set Feature that selects x8).
+       Planned.
    * - R4
      - high
      - No reset reaches the SCK half of the crossings. Reset by CS#, a 13h that ends
@@ -61,7 +63,8 @@ run so far.
        ``rst_n`` and released while CS# is high. Only per-command state is reset by CS#.
        ``rst_n`` forces the SCK side busy.
      - ``+test=reset_core``, ``+test=reset_all`` (first command after each reset
-       checked), four-state simulation after reset. Planned.
+       checked), ``+test=crossings`` (``rst_n`` right after 13h, 06h and 84h),
+       four-state simulation after reset. Planned.
    * - R5
      - high
      - An erased page (all ones) is not a codeword, because the order of alpha
@@ -79,7 +82,8 @@ run so far.
      - Every command completes on its own last edge. The CS# synchronizer to clk has
        one stage more than the command count.
      - ``+test=reset_host`` (one-edge octal commands, CS# right after the last edge),
-       ``+test=crossings``. Planned.
+       ``+test=crossings`` (CS# swept across the clk phases), ``+test=review``.
+       Planned.
    * - R7
      - medium
      - Codeword 0's corrections come out while the page is still filling, and with
@@ -150,9 +154,9 @@ run so far.
        changes the entry between match and spare-block select, and the erase goes to
        a wrong block; a command after the clear goes to the bad block itself.
      - The fall is synchronized to clk, new array commands are blocked, a remap in
-       progress finishes, then the table and registers clear synchronously. The core
-       stays blocked until ``CONTROL.READY`` is set again. ``hrst_n`` is at least 4
-       hclk cycles, which covers the sequence.
+       progress finishes, then the valid bits and registers clear synchronously. The
+       core stays blocked until ``CONTROL.READY`` is set again. ``hrst_n`` is at least
+       4 hclk cycles, one more than the sequence needs.
      - ``+test=reset_fabric`` (``hrst_n`` during a remapped erase, at its minimum
        length), ``+test=reset_all``, ``+test=ahb_remap``. Planned.
    * - R15

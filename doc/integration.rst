@@ -49,8 +49,9 @@ Ports and clocks
 - ``host_cs_n`` must be high at power-up and whenever the pad is not driven (a pull-up
   at the pad), and ``host_sck`` low.
 - In functional mode ``scan_en`` and ``test_mode`` are tied to 0 by the chip's test
-  controller. ``scan_in`` and ``scan_out`` carry 16 chains, each within one clock
-  domain.
+  controller. ``test_mode`` at 1 also holds off the CS# reset of the SCK side, so that
+  ``host_cs_n`` plays no part in scan shift. ``scan_in`` and ``scan_out`` carry 16
+  chains, each within one clock domain.
 
 Reset sequence
 --------------
@@ -63,13 +64,16 @@ Reset sequence
 #. Release ``rst_n`` while CS# is high and SCK is idle, 30 ns clear of any SCK edge on
    either side. Release ``hrst_n`` in any order with it.
 #. The sequencer loads ``TRIM_ID``, ``TRIM_CONFIG``, ``ECC_THRESHOLD`` and the bad-block
-   table over AHB-Lite, then sets ``CONTROL.READY``.
+   table over AHB-Lite, then sets ``CONTROL.READY``. Each table entry that it makes
+   valid is written as a whole word, because only the valid bits have a reset.
 #. The core clears its page buffers within 600 clk cycles of the ``rst_n`` release.
    Once that is done and ``CONTROL.READY`` is set, OIP falls and the host may start.
 
 Either reset may later be asserted alone. ``rst_n`` alone keeps the register file and
-the table. ``hrst_n`` alone keeps the page buffers and core status, and the core stays
-busy until ``CONTROL.READY`` is set again.
+the table. ``hrst_n`` alone keeps the page buffers and core status, but resets
+``CONTROL``, ``ECC_THRESHOLD`` and the trims and clears every valid bit of the table. The
+core then stays busy until the sequencer has loaded them again and set
+``CONTROL.READY``, as at power-up.
 
 Supplies
 --------

@@ -188,7 +188,8 @@ Ports
      - in
      - 1
      -
-     - Test mode: clock gates open, scan clocking. 0 in functional mode.
+     - Test mode: clock gates open, scan clocking, CS# reset of the SCK side held off.
+       0 in functional mode.
    * - ``scan_in``
      - in
      - 16
@@ -229,18 +230,19 @@ a period after a rising edge of their clock.
    * - ``rst_n`` release
      -
      - CS# must be high, and SCK must have no rising edge, from 30 ns before ``rst_n``
-       rises until 30 ns after. The core then clears all three buffers to FFh and
-       reports OIP = 1 until the clear is done, at most 600 clk cycles after the
-       release. CONT is then loaded from ``TRIM_CONFIG[0]``.
+       rises until 30 ns after. The core then clears all three buffers to FFh in
+       parallel and reports OIP = 1 until the clear is done, at most 600 clk cycles
+       after the release. Until then CONT follows ``TRIM_CONFIG[0]``.
    * - ``hrst_n`` low
      - 4 hclk cycles (80 ns)
      - The AHB interface is reset at once: ``ahb_hreadyout`` = 1, ``ahb_hresp`` = 0,
-       ``ahb_hrdata`` = 0, transfers ignored. New array commands are held back, a
-       remap already in progress finishes with the table as it was, and then all
-       registers (``CONTROL``, ``ECC_THRESHOLD``, ``TRIM_ID``, ``TRIM_CONFIG`` and all
-       64 table entries) return to their reset values on one hclk edge, at the latest
-       the fourth edge that samples ``hrst_n`` low. From then the core is busy because
-       ``CONTROL.READY`` is 0.
+       ``ahb_hrdata`` = 0, transfers ignored. New array commands are held back and a
+       remap already in progress finishes with the table as it was. Then, on one hclk
+       edge between the second and the fourth after the fall, ``CONTROL``,
+       ``TRIM_ID`` and ``TRIM_CONFIG`` go to 0, ``ECC_THRESHOLD`` to 14 and the valid
+       bit of every table entry to 0. The bad-block and spare-block fields keep their
+       contents. From then the core is busy because ``CONTROL.READY`` is 0, and CONT
+       follows ``TRIM_CONFIG[0]``.
    * - ``hrst_n`` release
      -
      - Let R be the first hclk edge that samples ``hrst_n`` high. Address phases on
@@ -250,11 +252,11 @@ a period after a rising edge of their clock.
      - 30 ns
      - Ends the command (see Host port). Resets the per-command state of the SCK side
        through a delay line, so that the last SCK edge of the command is always
-       captured first. Persistent SCK-side state (I/O mode, CRNR, crossing counts)
-       is kept.
+       captured first. This reset is held off while ``test_mode`` is 1. Persistent
+       SCK-side state (I/O mode, CRNR, crossing counts) is kept.
 
 When ``rst_n`` and ``hrst_n`` are asserted together, each has the effect above. The
-table is cleared within the same bound, because no remap is in progress while
+valid bits are cleared within the same bound, because no remap is in progress while
 ``rst_n`` is low.
 
 Host port
@@ -392,7 +394,8 @@ A + D + kE to A + D + kE + E - 1.
      - 1, feature
      - 1 / 1 / 2
      - out: feature byte, repeated
-     - Served while busy. Each byte carries the feature's value at its launch edge.
+     - Served while busy. Each byte, repeats included, carries the feature's value at
+       its launch edge.
    * - 1Fh
      - Set Feature
      - 1, feature
@@ -509,8 +512,8 @@ Features
    * - B0h
      - Configuration
      - RW
-     - [0] CONT (continuous read). Other bits read 0. Loaded from ``TRIM_CONFIG[0]``
-       while ``CONTROL.READY`` is 0 and at the end of the reset clear.
+     - [0] CONT (continuous read). Other bits read 0. Follows ``TRIM_CONFIG[0]``
+       while ``CONTROL.READY`` is 0 and during the buffer clear after ``rst_n``.
    * - C0h
      - Status
      - RO
@@ -519,7 +522,7 @@ Features
      - I/O mode
      - RW
      - [1:0] 00 x1, 01 x4, 10 x8. A write of 11 is ignored. Other bits read 0.
-       Reset to x1 by ``rst_n`` only.
+       Written on the SCK side, busy or not. Reset to x1 by ``rst_n`` only.
    * - others
      -
      -
@@ -572,12 +575,9 @@ buffer holds the codeword as it is stored (parity with its offset), after correc
      - FFh.
 
 The record columns read FFh after the buffer has been cleared (after a reset, or in a
-new HOST buffer taken by 02h). The column counter moves up by one per byte:
-
-- after 4,351 it goes to 0 of the same page, or to 0 of the next page in a continuous
-  read;
-- after 4,359 it goes to 0;
-- after 8,191 it goes to 0.
+new HOST buffer taken by 02h). The column counter moves up by one per byte and goes to
+0 after 4,351, 4,359 and 8,191. In a Read From Cache with CONT = 1, each of these wraps
+goes to column 0 of the next page (see Continuous read).
 
 A Program Load uses the same counter. Bytes addressed to columns 4,352 and above are
 dropped.
@@ -590,9 +590,9 @@ took. The flag is set on the last edge of every busy-making command and cleared 
 core's completion count catches up. Only Read From Cache acts on this OIP, and only at
 its busy test edge A + 1, which in every mode comes after enough edges of the same
 command to take the core's latest status. When OIP is 1 there, the command leaves
-``host_dq_oe`` at 0 for the rest of the command and is not passed to the core. Every
-other command, the one-edge octal commands included, is passed to the core (Get Feature
-and Read ID need no core action). The core decides by its own state:
+``host_dq_oe`` at 0 for the rest of the command and is not passed to the core. Get
+Feature and Read ID are served by the SCK side alone. Every other command, the one-edge
+octal commands included, is passed to the core, which decides by its own state:
 
 .. list-table::
    :header-rows: 1
@@ -631,10 +631,12 @@ Continuous read
 With CONT = 1, a 13h of row P reads page P as usual. Once P is in the HOST buffer and OIP
 has fallen, the core fetches row P + 1 (the row address plus one, across block
 boundaries, wrapping from 1FFFFh to 0, each remapped) into a READY buffer. The next Read
-From Cache streams from its column. When the column counter passes 4,351 and the next
-page is ready, the stream continues with column 0 of that page on the next launch edge
-without a gap, and the core then fetches the page after it. One page is prefetched at
-a time. A page is ready at the latest 1,250 clk cycles after its last array beat.
+From Cache streams from its column. CONT is taken at its busy test edge, and with
+CONT = 1 every wrap of the column counter (after 4,351, 4,359 or 8,191) is a page wrap.
+When the next page is ready, the stream continues with column 0 of that page on the
+next launch edge without a gap, and the core then fetches the page after it. One page
+is prefetched at a time. A page is ready at the latest 1,250 clk cycles after its last
+array beat.
 
 - The wrap edge is the edge that would launch column 0 of the next page. The next page
   is switched to when its last array beat came at least 1,250 clk cycles plus 8 SCK
@@ -647,7 +649,9 @@ a time. A page is ready at the latest 1,250 clk cycles after its last array beat
   prefetched and not yet switched to is then dropped. Its array read still runs to the
   end.
 - A later Read From Cache, without a new 13h, streams the HOST page and meets a miss at
-  its wrap (FFh and CRNR).
+  its wrap (FFh and CRNR) when its first edge comes at least tSTATUS after the CS# rise
+  or the last edge of the command that ended the continuous read. Before that, the
+  outcome of its first wrap is free.
 - ECCS is the worst over the pages streamed since the 13h: page P and every page
   switched to at a wrap. A dropped page never counts. The value is held after CS# rises
   until the next 13h is taken.
@@ -673,6 +677,8 @@ Handshake rules
 - ``arr_rsp_valid`` is a one-cycle pulse without ready.
 - At most one array operation is outstanding. The block sends the next command only
   after the last read beat, or after the response of a program or erase.
+- A program offers its first write beat only after the sequencer has taken the
+  command.
 
 Operations
 ~~~~~~~~~~
@@ -719,8 +725,8 @@ The slave has no wait states. An address phase counts when ``ahb_hsel``,
 data phase, and read data are driven from a register in the data phase. Registers sit
 on word addresses (``ahb_haddr[11:2]``). A halfword write writes the lanes chosen by
 ``ahb_haddr[1]``, a byte write the lane chosen by ``ahb_haddr[1:0]``. Reads return the
-whole word. A read whose address phase directly follows the data phase of a write to the
-same register returns the written value. Writes to read-only bits and unused offsets are
+whole word. A read whose address phase falls in the data phase of a write to the same
+register returns the written value. Writes to read-only bits and unused offsets are
 ignored, and unused offsets and bits read 0.
 
 .. list-table::
@@ -748,7 +754,8 @@ ignored, and unused offsets and bits read 0.
      - RO
      - see content
      - Core view: [0] OIP, [1] WEL, [2] E_FAIL, [3] P_FAIL, [5:4] ECCS, [8] READY.
-       [6] reads 0 (CRNR is kept on the SCK side). Reads OIP = 1 during a core reset.
+       [6] reads 0, since CRNR is kept on the SCK side (Get Feature C0h bit 6).
+       Reads OIP = 1 during a core reset.
    * - 00Ch
      - ``ECC_THRESHOLD``
      - RW
@@ -765,7 +772,7 @@ ignored, and unused offsets and bits read 0.
      - RO, write clears
      - 0
      - [10:0] the largest lane time per codeword in clk cycles since ``rst_n`` or the
-       last write (any data).
+       last write (any data), saturating at 2,047.
    * - 020h
      - ``TRIM_ID``
      - RW
@@ -779,10 +786,13 @@ ignored, and unused offsets and bits read 0.
    * - 100h to 1FCh
      - ``BBT[0..63]``
      - RW
-     - 0
-     - Entry n at 100h + 4n: [31] valid, [26:16] bad block, [10:0] spare block.
+     - [31] 0
+     - Entry n at 100h + 4n: [31] valid, [26:16] bad block, [10:0] spare block. The
+       block fields have no reset and are undefined after power-up until written.
 
-``hrst_n`` resets all RW registers and the table. ``rst_n`` resets ``ECC_SECTORS``,
+``hrst_n`` resets the RW registers and the table's valid bits (see Resets). The
+sequencer must write every entry that it validates as a whole word, because the block
+fields of an entry are undefined until written. ``rst_n`` resets ``ECC_SECTORS``,
 ``LANE_CYCLES`` and the core fields of ``STATUS``, which are core state, and nothing
 else on this port. ``STATUS`` and ``ECC_SECTORS`` follow the core with a lag of at most
 2 hclk cycles. After a write to ``LANE_CYCLES``, every read whose address phase is 3 or
@@ -790,8 +800,8 @@ more hclk cycles after that write's data phase returns the cleared value or a la
 figure.
 
 Lane time is counted per codeword from the cycle the solver takes the syndromes to the
-cycle the last correction has been written, or to the uncorrectable verdict. Its limit
-is 1,150 clk cycles.
+cycle the lane's last correction has been written, or to the uncorrectable verdict. Its
+limit is 1,150 clk cycles.
 
 Requests that meet
 ------------------
@@ -803,11 +813,11 @@ Requests that meet
    * - Case
      - Outcome
    * - AHB write to a table entry while a command that uses it is remapped
-     - The command uses either the old entry or the new one, each whole. The new entry
-       is used when the write's data phase ended at least 8 clk cycles before
-       ``arr_cmd_valid`` rose for that command. The old entry is used when the write's
-       address phase came after ``arr_cmd_valid`` rose. Between the two, the order is
-       free.
+     - Let A be the clk edge (an hclk edge) that samples the write's address phase.
+       The entry changes on clk edge A + 2, where the data phase ends. The command uses
+       the whole old entry when ``arr_cmd_valid`` first rises for it on or before
+       A + 2, and the whole new entry otherwise. A command that would have risen on
+       A + 3 or A + 4 is held back and rises on A + 5 or later.
    * - ``hrst_n`` falls while an array command is being remapped
      - The remap finishes with the table as it was and the command is sent with that
        row. The table is cleared afterwards. A command that had not yet entered the
@@ -847,9 +857,11 @@ Requests that meet
      - Every byte shows one state that the core held, before or after the update, never
        a mix of the two. Within tSTATUS of an update either may be shown.
    * - Commands faster than the core takes them
-     - The command queue holds 4 entries and the core takes one at least every 4 clk
-       cycles, busy or not, except while a 02h waits for a cleared buffer. With tCSH
-       and at least one SCK period of CS# low per command, the queue never overflows.
+     - The command queue holds 4 entries, and the core takes one every 2 clk cycles,
+       busy or not, while no Program Load entry is waiting. At the closest spacing that
+       tCSH and tSU allow (one-edge commands, 37 ns apart) the queue never fills. A
+       command that finds it full is dropped. A 02h that waits for a cleared buffer
+       holds the queue up (see the 02h case above).
 
 Metal-only respin
 -----------------

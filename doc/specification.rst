@@ -48,9 +48,10 @@ Units and pipeline
      - clk
      - Array read channel into the LOADING buffer, syndrome feed to the lanes.
      - 1,500
-   * - ``bch_encoder``
+   * - ``bch_encoder``, ``program_path``
      - clk
-     - 224-bit remainder, 16 bits a cycle, inline on the array write channel.
+     - Program stream from the HOST buffer in array order, 224-bit remainder at 16
+       bits a cycle, parity inserted inline on the array write channel.
      - 4,000
    * - ``fix_arbiter``, ``buffer_port`` x3
      - clk
@@ -124,21 +125,52 @@ All signals are on clk unless stated.
      - ``done_valid`` (pulse), ``done_buffer[1:0]``, ``done_codeword[1:0]``,
        ``done_count[4:0]``, ``done_fail``, ``done_cycles[10:0]``. Raised only after
        every fix of the codeword has been accepted.
-   * - ``page_ctrl`` to ``bch_encoder``
-     - ``start`` (clears the remainder), ``in_valid``, ``in_data[15:0]``;
+   * - ``program_path`` to ``bch_encoder``
+     - ``start`` (clears the remainder), ``in_valid``, ``in_data[15:0]``, and back
        ``parity[223:0]`` (remainder with the offset applied, MSB first, valid after the
        last message beat).
    * - ``page_ctrl`` to ``bbt_remap`` to ``array_if``
      - Request ``{op[1:0], row[16:0]}`` with valid and ready at each step.
+   * - ``bbt_remap`` to ``page_ctrl``, ``ahb_slave`` and the table
+     - ``remap_block`` (``hrst_n`` seen low on clk), ``fabric_clear`` (synchronous
+       clear of the registers and valid bits, sampled on hclk).
    * - ``ahb_slave`` to the core
      - ``CONTROL.READY``, ``ECC_THRESHOLD``, ``TRIM_ID``, ``TRIM_CONFIG``, the clear
-       strobe of ``LANE_CYCLES``, ``remap_block``; back from the core the ``STATUS``
-       fields, ``ECC_SECTORS`` and ``LANE_CYCLES``.
+       strobe of ``LANE_CYCLES``. Back from the core the ``STATUS`` fields,
+       ``ECC_SECTORS`` and ``LANE_CYCLES``.
 
-The queue entry formats are: command queue ``{opcode[7:0], addr[23:0], data[7:0]}``, 4
-entries; load queue ``{kind[1:0], value[12:0]}``, 16 entries, with kind 01 for the start
+Command queue entries are ``{opcode[7:0], addr[23:0], data[7:0]}``, 4 deep. The address
+bytes are right-aligned: three bytes for 13h, 10h and D8h, ``{00h, column}`` for 0Bh,
+03h, 02h and 84h, and ``{00h, 00h, feature}`` for 1Fh, whose data byte goes in
+``data``. The SCK side writes an entry on these edges:
+
+- FFh, 06h and 04h on their opcode edge.
+- 13h, 10h and D8h on their last address edge.
+- 1Fh on the last edge of its data byte.
+- 0Bh and 03h on their busy test edge (A + 1), and only when not busy. This is the
+  stream-start entry.
+- 02h and 84h on their last column edge, as a marker that the core takes without
+  effect. Their start entry goes into the load queue on the same edge.
+
+0Fh, 9Fh and unknown opcodes are never written. A command that finds the queue full is
+dropped, and a dropped busy-making command does not advance the SCK busy count. The host
+spacing keeps the queue from filling (see Minimum lengths).
+
+Load queue entries are ``{kind[1:0], value[12:0]}``, 16 deep, with kind 01 for the start
 of a 02h with its column, 10 for the start of an 84h with its column and 11 for a data
-byte in ``value[7:0]``.
+byte in ``value[7:0]``. The two queues cross separately, so the order between them is
+free. The core serves the load queue first (see Command handling).
+
+Bad-block remap
+~~~~~~~~~~~~~~~
+
+``bbt_remap`` is a two-stage pipeline on clk. Stage 1 registers the match of the
+request's block against every valid entry, and stage 2 picks the lowest matching entry,
+puts its spare block into the row and passes the command to ``array_if``. The table is
+on hclk and changes only on the edge that ends the data phase of a write. Stage 1 takes
+no request while such a data phase is open, so the table never changes between the two
+stages and a command uses one whole version of an entry. The interface note gives the
+resulting order at the pins.
 
 Page buffers
 ------------
@@ -184,7 +216,8 @@ Roles
 ~~~~~
 
 Each buffer has one role: FREE, LOADING, READY or HOST. After ``rst_n`` buffer 0 is HOST
-and buffers 1 and 2 are FREE, and all three are cleared.
+and buffers 1 and 2 are FREE. All three are cleared in parallel, in 512 cycles, and the
+core reports OIP = 1 until the clear is done.
 
 .. list-table::
    :header-rows: 1
@@ -390,8 +423,9 @@ Command handling
   command queue. A Program Load that starts less than tSTATUS after an earlier
   command's last edge may therefore act before that command. A host that polls OIP in
   between never meets this.
-- The core takes one command queue entry at least every 4 cycles, busy or not, except
-  while a 02h start entry waits for a clean buffer.
+- The core takes a command queue entry every 2 cycles, busy or not, as long as it holds
+  no load queue entry. A 02h start entry that waits for a clean buffer therefore holds
+  up the command queue.
 - While busy (OIP = 1), the core executes only FFh and ignores every other entry. For
   an ignored busy-making command it still advances ``done_count``, so that the SCK busy
   flag cannot stick. Load bytes taken while busy are dropped.
@@ -410,11 +444,14 @@ With CONT = 1 when a 13h is taken, the core reads page P as usual. Once P is HOS
 fetches P + 1 into a READY buffer and publishes ``next_buffer`` and ``next_ready``. One
 page is fetched ahead at a time.
 
-At the column wrap the SCK side switches to the published buffer and advances the
+The SCK side takes CONT from its status snapshot at the busy test edge of each Read
+From Cache. With CONT = 1, every wrap of the column counter to 0 is a page wrap, whether
+it comes after column 4,351, 4,359 or 8,191. The SCK side decides on the edge that
+addresses column 0, two edges before its launch, from the ``next_ready`` of its
+snapshot. If it is set, the SCK side switches to the published buffer and advances the
 page-done count. ``page_ctrl`` then makes that buffer HOST, frees the old HOST, clears
-``next_ready`` and fetches the next page. The SCK side decides at the wrap from the
-last status it took. A page takes far longer to stream than the cleared ``next_ready``
-takes to come back, so one publication never causes two switches.
+``next_ready`` and fetches the next page. A page takes far longer to stream than the
+cleared ``next_ready`` takes to come back, so one publication never causes two switches.
 
 If ``next_ready`` is not set at the wrap, the SCK side sends FFh for the rest of the
 command and sets CRNR. CRNR is kept on the SCK side and cleared by the next 13h's last
@@ -475,10 +512,9 @@ Crossings
      - What
      - Scheme
    * - sck to clk
-     - Complete commands
+     - Commands
      - Command queue of 4 entries, Gray pointers, two-flop synchronizers. Written on
-       the command's last edge. A Read From Cache writes a stream-start entry on its
-       first dummy edge when not busy.
+       the edges listed under Unit interfaces.
    * - sck to clk
      - Program-load bytes
      - Load queue of 16 entries, Gray pointers. The core writes one entry a cycle,
@@ -502,7 +538,10 @@ Crossings
      - Resets
      - ``reset_sync``: asynchronous assertion, release after two edges.
 
-The command queue write pointer is the command request count of the plan. Every
+The command queue write pointer is the command request count of the plan. The
+implementation plan (section Crossings) carried status with a Gray-coded update count.
+The framed snapshot serves the same purpose, because any number of updates while SCK is
+stopped shows as a change, and the core's ``done_count`` travels inside it. Every
 synchronizer is a ``sync_2ff`` or ``sync_3ff`` whose first stage feeds only its second.
 Crossing paths are bounded at one clk period by a maximum-delay constraint without
 hold checks.
@@ -510,14 +549,24 @@ hold checks.
 Status bridge
 ~~~~~~~~~~~~~
 
-All status fields cross together, so every snapshot on the SCK side is a state that
-the core held. When the fields change, the core side flips a begin toggle, loads the
-held register two cycles later and flips an end toggle two cycles after that. The held
-fields and both toggles pass a two-flop synchronizer on sck, and the SCK side takes a
-snapshot only on an edge where the two toggles agree. Each change of the held register
-is framed by 20 ns on both sides, more than the 10 ns bound on the crossing paths, so a
-snapshot never catches the register in motion. An update takes 6 cycles, and a change
-that comes during one is carried by the next. The snapshot resets to OIP = 1.
+All status fields cross together as one 40-bit word (OIP, WEL, E_FAIL, P_FAIL, ECCS,
+CONT, ``host_buffer``, ``next_buffer``, ``next_ready``, ``done_count``, ``id_bytes``),
+so every snapshot on the SCK side is a state that the core held. When the fields differ
+from the held register, the core side flips a begin toggle, loads the held register two
+cycles later and flips an end toggle two cycles after that. An update takes 8 cycles
+from its begin flip to the next possible one, and a change that comes during an update
+is carried by the next. The held bits and both toggles pass a two-flop synchronizer on
+sck, and the SCK side takes a snapshot only on an edge where the two toggles agree. Each
+change of the held register is framed by 20 ns on both sides, more than the 10 ns bound
+on the crossing paths, so a snapshot never catches the register in motion. The snapshot
+resets to OIP = 1.
+
+A field that changes on a clk edge is held, with the end toggle flipped, 50 ns later
+when the bridge is idle, and at most 100 ns later when an update has just loaded the old
+value. With the 10 ns bound it reaches the SCK synchronizer within 110 ns. The SCK side
+then needs three edges (two synchronizer stages and the snapshot register), so a byte
+launched on the fourth edge of a command whose first edge came after that shows the
+change.
 
 SCK busy flag (review cases R3 and R15)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -558,12 +607,12 @@ Get Feature sees its effect:
      - 4 ns
    * - Two-flop synchronizer on clk, with one edge lost to metastability
      - 30 ns
-   * - Core takes the entry and updates the field
-     - 20 ns
-   * - Bridge update already under way finishes
+   * - Core registers the entry and takes it in its command cycle
+     - 30 ns
+   * - Bridge update that has just loaded the old value runs out
      - 60 ns
    * - Bridge update of this change, to the end toggle
-     - 50 ns
+     - 40 ns
    * - Crossing path to the SCK synchronizer (bounded)
      - 10 ns
    * - Setup at the first edge of the Get Feature
@@ -580,7 +629,9 @@ Per-command SCK state (phase, bit and dummy counters, opcode, address, column co
 output and enable registers) is reset asynchronously while ``host_cs_n`` is high,
 through ``cs_reset_delay``, a chain of ``sky130_fd_sc_hd__dlygate4sd3_1`` cells marked
 dont_touch. Persistent SCK state (I/O mode, CRNR, busy count, queue pointers, page-done
-count, status copy) is reset by ``rst_n`` only.
+count, status copy) is reset by ``rst_n`` only. The CS# reset is held off while
+``test_mode`` is 1, so that scan shift in the SCK domain does not depend on
+``host_cs_n``.
 
 A CS# rise right after the last edge must not clear the per-command state before that
 edge has been captured by the persistent flops it feeds (the queue write, the busy
@@ -605,14 +656,18 @@ Each reset alone
 
 - ``rst_n`` resets the core (clk domain) through ``reset_sync``, and the persistent SCK
   state directly. The SCK side is forced busy and takes no command, and the array port
-  drives no valid and no ready. After release the core clears all three buffers with
-  OIP = 1, then loads CONT from ``TRIM_CONFIG[0]``. The register file and the table are
-  not touched, so the block resumes with the same remaps.
-- ``hrst_n`` resets the AHB interface through ``reset_sync`` on hclk, and clears the
-  register file and the table by the sequence below. The core keeps its buffers and
-  status, finishes any array operation in progress, and is busy until the sequencer
-  sets ``CONTROL.READY`` again. A continuous read in progress meets a miss at its next
-  wrap, since no prefetch can start.
+  drives no valid and no ready. After release the core clears all three buffers in
+  parallel (512 cycles) with OIP = 1. CONT follows ``TRIM_CONFIG[0]`` during the clear
+  and whenever ``CONTROL.READY`` is 0. The register file and the table are not touched,
+  so the block resumes with the same remaps.
+- ``hrst_n`` resets the AHB interface through ``reset_sync`` on hclk. By the sequence
+  below it then clears ``CONTROL.READY``, ``TRIM_ID``, ``TRIM_CONFIG`` and the valid bit
+  of every table entry, and sets ``ECC_THRESHOLD`` to 14. The bad-block and
+  spare-block fields have no reset. They keep their contents and are undefined after
+  power-up until written. The core keeps its buffers and status, finishes any array
+  operation in progress, and is busy until the sequencer sets ``CONTROL.READY`` again.
+  Meanwhile CONT follows ``TRIM_CONFIG[0]``. A continuous read in progress starts no
+  new prefetch, so it misses at the first wrap that finds no page ready.
 - ``host_cs_n`` high resets the per-command SCK state and ends the command. Nothing else
   is reset.
 
@@ -626,21 +681,26 @@ The clear under hrst_n (review case R14)
 asynchronously could change an entry in the middle of a lookup, and a command after the
 clear would go to the bad block itself. The sequence is:
 
-#. The fall of ``hrst_n`` is synchronized to clk and raises ``remap_block``.
-#. ``page_ctrl`` starts no new request while ``remap_block`` is high or
-   ``CONTROL.READY`` is 0. A request already in the remap finishes with the table as it
-   was. The remap counts as in progress until its result has been taken into the array
-   port register. That register is always free when a request starts, since only one
-   array operation is outstanding, and it then holds the command for ``arr_cmd_ready``
-   for as long as the sequencer wants, without the table.
-#. Once no remap is in progress, the table (valid bit, bad block, spare block of every
-   entry) and the registers are cleared on the next hclk edge, synchronously.
+#. The fall of ``hrst_n`` passes a two-flop synchronizer on clk and raises
+   ``remap_block``.
+#. ``page_ctrl`` raises no new request while ``remap_block`` is high or
+   ``CONTROL.READY`` is 0. A request raised on the edge where ``remap_block`` rises is
+   still taken, and it finishes with the table as it was.
+#. The remap counts as in progress while a request waits or sits in either stage, that
+   is until the command has been taken into the array port register. That register is
+   always free when a request arrives, since only one array operation is outstanding,
+   and it then holds the command for ``arr_cmd_ready`` without the table.
+#. Once the remap is idle, ``bbt_remap`` raises ``fabric_clear``, a clk flop that stays
+   high while the synchronizer sees ``hrst_n`` low. The next hclk edge clears the valid
+   bits and the four registers synchronously. The bad-block and spare-block fields are
+   not cleared, since no lookup can use an entry whose valid bit is 0.
 #. From then ``CONTROL.READY`` is 0, so the core stays blocked until the sequencer has
    reloaded the table and set it again.
 
-The clear path (its synchronizer on clk and the clear request) is not held in reset by
-``rst_n``. While ``rst_n`` is low no request is in the remap, so the clear goes ahead
-within the same bound.
+The synchronizer and ``fabric_clear`` have no reset, so that ``rst_n`` alone never looks
+like a fabric reset and a power-up with both resets low still clears the table. While
+``rst_n`` is low no request is in the remap, so the clear goes ahead within the same
+bound.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -653,32 +713,45 @@ with it and samples it on clk (one edge), and the hclk registers that copy core 
 once (one hclk edge). hclk edges come every 2 clk cycles, so 2 clk cycles (20 ns) covers
 both.
 
-``hrst_n``, 4 hclk cycles. Counted in clk cycles from F, the first edge that samples
-``hrst_n`` low (an hclk edge, and a clk edge):
+``hrst_n``, 4 hclk cycles. Let H be the last hclk edge before ``hrst_n`` falls, and count
+clk edges from it, so that hclk edges are H + 2, H + 4 and so on. ``hrst_n`` changes
+within 8 ns of an hclk edge, so the first clk edge after the fall is H + 1. The worst
+case is a request that ``page_ctrl`` raises on the edge where ``remap_block`` rises:
 
 .. list-table::
    :header-rows: 1
    :widths: 70 30
 
    * - Step
-     - clk cycles
-   * - Two-flop synchronizer on clk raises ``remap_block``
-     - 2
-   * - A request issued just before the block passes both remap stages and is taken
-       into the array port register
-     - 3
-   * - Idle registered as the clear request, taken by the next hclk edge
-     - 1
-   * - Total, so the clear lands on hclk edge F + 3
-     - 6
+     - clk edge
+   * - Synchronizer first stage samples ``hrst_n`` low
+     - H + 1
+   * - ``remap_block`` rises, and the last request is raised on the same edge
+     - H + 2
+   * - The request enters stage 1
+     - H + 3
+   * - Stage 2 passes it to ``array_if``
+     - H + 4
+   * - ``array_if`` takes it, and the remap is idle
+     - H + 5
+   * - ``fabric_clear`` rises
+     - H + 6
+   * - The next hclk edge clears the valid bits and registers
+     - H + 8
 
-F is an hclk edge, so F + 6 clk cycles is an hclk edge too. When ``hrst_n`` falls early
-enough to be seen on the clk edge before F, everything comes one cycle sooner.
+A metastable first stage delays the steps from ``remap_block`` on by one clk cycle, so
+``fabric_clear`` rises on H + 7, and the clear still lands on H + 8. With no request in
+the remap it lands on H + 4, or H + 6 after a metastable first stage. The clear thus
+lands between the second and the fourth hclk edge after the fall.
 
-The clear must be done before ``hrst_n`` rises, so that the first transfer after the
-reset already sees the cleared registers: ``hrst_n`` is sampled low on hclk edges F to
-F + 3, 4 hclk cycles (80 ns). Its release then takes 2 more hclk edges through
-``reset_sync``, and the first transfer is taken on the third.
+``fabric_clear`` is computed again on every clk edge from the synchronizer, so it is
+still high for H + 8 only if the synchronizer sampled ``hrst_n`` low on clk edge H + 5.
+``hrst_n`` changes only just after hclk edges, so it must stay low through hclk edge
+H + 6, which is 3 hclk cycles (60 ns). We state 4 hclk cycles (80 ns), so that the
+clear lands on an edge that still samples ``hrst_n`` low and one cycle of margin is
+left. The first transfer after the reset then already sees the cleared registers. Its
+release takes 2 more hclk edges through ``reset_sync``, and the first transfer is taken
+on the third.
 
 ``host_cs_n`` high, 30 ns. Three needs are covered:
 
@@ -688,8 +761,12 @@ F + 3, 4 hclk cycles (80 ns). Its release then takes 2 more hclk edges through
   we take 3 clk periods, 30 ns.
 - The per-command reset passes the delay line (a few ns at the slow corner) and must
   hold every per-command flop in reset before CS# falls again, well within 30 ns.
-- The command queue: a command takes at least tCSH plus one SCK period, 50 ns, and the
-  core takes an entry at least every 4 cycles (40 ns), so the 4-entry queue never fills.
+- The command queue. The closest commands are one-edge commands, tCSH + tSU = 37 ns
+  from edge to edge. The SCK side sees the queue's read pointer through a two-flop
+  synchronizer on sck, so on each edge it knows the reads made up to two edges
+  earlier, at least 74 ns before. An entry leaves the queue within 64 ns of its edge
+  (the first three steps of the status latency), so the SCK side sees at most three
+  entries and the 4-entry queue never appears full.
 
 Throughput
 ----------
@@ -723,8 +800,8 @@ over all runs to 1,150.
 With LANES = 2 and the array sending a beat a cycle, codeword 1 ends at beat 1,056 and
 its lane is done by 1,060 + 1,150 = 2,210. Codeword 3 ends at beat 2,112 and is taken by
 its lane by cycle 2,210 at the latest, so it is done by 3,360. The last beat is 2,176,
-and with the record writes the page is READY by 2,176 + 1,194. The status bridge needs
-up to 11 more cycles to publish it, which gives the 1,250 cycles of the interface note.
+and with the record writes the page is READY by 2,176 + 1,194. The status bridge
+publishes it within 10 more cycles, inside the 1,250 cycles of the interface note.
 Array stalls only spread the codewords further apart.
 
 A continuous read then fetches the next page in about 5 + 2,176 + 1,194 = 3,375 cycles
@@ -892,10 +969,11 @@ moves none, and makes two changes of at most 30 gates each. Both revisions ship,
 base RTL and scripts stay as they are; the respin is a patch and an ECO script with its
 own sign-off under the same limits.
 
-#. Octal fast read takes 10 dummy cycles instead of 8. The dummy counter is already 4
-   bits wide in the base, so only the compare constant for Read From Cache in x8
-   changes. x1, x4 and every other command keep their dummy counts, and the busy test
-   stays at edge A + 1.
+#. Octal fast read takes 10 dummy cycles instead of 8. In the base, Read From Cache
+   addresses its first byte when the 4-bit dummy counter reads 5 (edge A + 6), two
+   edges before the launch on A + 8, in every mode. In the respin this happens at
+   counter value 7 in x8 only, so the first byte is launched on A + 10. x1, x4 and
+   every other command keep their dummy counts, and the busy test stays at A + 1.
 #. Sticky REFRESH bit, ``STATUS[16]`` (review case R17). It is set when a page becomes
    READY and its page record count [4:0] is 14 or more. The compare is decoded directly
    from the count (``count[4] | count[3] & count[2] & count[1]``, since the count is at
