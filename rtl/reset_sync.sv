@@ -2,19 +2,25 @@
 module reset_sync (
   input  logic clk,
   input  logic rst_n_in,
+  input  logic test_mode,
   output logic rst_n_out
 );
 
   logic first_stage;
+  logic second_stage;
 
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
       first_stage <= 1'b0;
-      rst_n_out <= 1'b0;
+      second_stage <= 1'b0;
     end else begin
       first_stage <= 1'b1;
-      rst_n_out <= first_stage;
+      second_stage <= first_stage;
     end
   end
+
+  // In test mode the pin drives the reset directly, so that shifting a chain through these flops
+  // cannot reset the domain behind them.
+  assign rst_n_out = test_mode ? rst_n_in : second_stage;
 
 endmodule

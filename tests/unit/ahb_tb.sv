@@ -89,12 +89,14 @@ module ahb_tb;
   reset_sync u_core_reset (
     .clk       (clk),
     .rst_n_in  (rst_n),
+    .test_mode (1'b0),
     .rst_n_out (core_rst_n)
   );
 
   reset_sync u_fabric_reset (
     .clk       (hclk),
     .rst_n_in  (hrst_n),
+    .test_mode (1'b0),
     .rst_n_out (fabric_rst_n)
   );
 
