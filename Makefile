@@ -7,6 +7,8 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 
 include tools/tools.mk
+include tools/checks.mk
+include scripts/checks.mk
 
 .PHONY: all ci check-model check-cases unit bench early floorplan-check signoff clean
 
@@ -49,11 +51,12 @@ floorplan-check: place
 	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk $(LAYOUT_DIR)/placed.def
 
 # CONTINUOUS INTEGRATION
-ci: check-model check-cases unit bench place early floorplan-check
+ci: check-model check-cases unit checks-test xcheck bench place early floorplan-check
 
 # FULL SIGN-OFF
 signoff: final
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES)
+	status=0; $(MAKE) -k checks || status=1; \
+	    $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)/*
