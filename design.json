@@ -73,9 +73,7 @@
     "files": [
       "tb/sambre_snc_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [
       "tests/cases"
     ],
