@@ -2,7 +2,7 @@
 module bbt_remap (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              hrst_n,             // fabric reset pin, not synchronized
+  input  logic              hrst_n,             // fabric reset from its hclk synchronizer
 
   // REQUEST
   input  logic              req_valid,
@@ -102,7 +102,9 @@ module bbt_remap (
   end
 
   // FABRIC RESET
-  // The synchronizer has no reset of its own, so that rst_n alone never
+  // The fabric reset comes from its hclk synchronizer, which asserts at once
+  // and releases on hclk, so only the fall crosses without a clock relation.
+  // This synchronizer has no reset of its own, so that rst_n alone never
   // looks like a fabric reset and a power-up with both resets low still
   // clears the table. The clear waits until no request is waiting, in a
   // stage or not yet taken, and holds while hrst_n is seen low.

@@ -397,7 +397,7 @@ module sambre_snc #(
   bbt_remap u_remap (
     .clk               (clk),
     .rst_n             (core_rst_n),
-    .hrst_n            (hrst_n),
+    .hrst_n            (fabric_rst_n),
     .req_valid         (req_valid),
     .req_ready         (req_ready),
     .req_op            (req_op),
