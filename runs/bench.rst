@@ -1,0 +1,35 @@
+Bench run
+=========
+
+The top-level testbench runs twelve times under the sign-off command
+(``signoff run signoff/sambre_snc.toml --only lock,design,bench``), in Verilator, with
+``+period_ns=10`` added to each run. All twelve runs passed in 38 s together, and the
+workload gave the throughput figure:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  bench        17 of 17 items passed, 38 s
+   figures: bench_lane_cycles=1128
+
+``lane_cycles`` is 1,128 against the limit of 1,150, so a lane has 22 cycles of margin
+on a codeword with 16 errors. The lane alone reports 1,109 to 1,112 cycles from taking the
+syndromes to its verdict; the rest is the wait until its last correction is written.
+
+Before this run the bench found these faults in the RTL, each fixed at its cause:
+
+- A Get Feature or a stream in progress was still served while ``rst_n`` was low, because
+  only CS# cleared the SCK command state. A core reset now clears it too.
+- An SCK edge while CS# was high could queue an octal one-edge opcode (a D8h cut before
+  its last edge, then one edge, cleared WEL). Queue pushes now wait for the delayed CS#
+  clear to fall.
+- OIP read 0 during the buffer clear after ``rst_n``, and a 02h right after power-up lost
+  bytes. The core now reports busy until the clear ends.
+
+Two bench expectations were corrected to the interface note: the table's block fields
+have no reset (only the valid bits clear on ``hrst_n``), and ``TRIM_CONFIG[1]`` reads 0.
+
+Not exercised by the bench: a CS# rise exactly on the last SCK edge (zero-delay
+simulation orders the events arbitrarily; the project's CS# clear check covers the
+timing), metastability, SCK below 50 MHz, and the respin's behaviour.
