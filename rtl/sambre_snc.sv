@@ -178,6 +178,8 @@ module sambre_snc #(
   logic [15:0]            beat_data;
 
   // HOST INTERFACE
+  // The SCK side takes the synchronized core reset: it asserts with the pin, and its release comes
+  // from a clk flop while SCK is idle, so the release is a bounded path rather than a pin-to-pin race.
   host_if u_host (
     .host_sck        (host_sck),
     .host_cs_n       (host_cs_n),
@@ -185,7 +187,7 @@ module sambre_snc #(
     .host_dq_out     (host_dq_out),
     .host_dq_oe      (host_dq_oe),
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (core_rst_n),
     .clk_rst_n       (core_rst_n),
     .test_mode       (test_mode),
     .cmd_valid       (cmd_valid),
