@@ -41,7 +41,8 @@ set_thread_count $::env(SYNTH_THREADS)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # BUILD
-synthesize -effort medium
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -effort medium -stages $out_dir/stages
 
 # RESULTS
 write_netlist -flat -paths $out_dir/$top.v

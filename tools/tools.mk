@@ -4,6 +4,7 @@
 #   route            through detailed routing
 #   final            through the GDS, with final.def and final.gds
 #   layout-picture   PNG of the placed design
+#   congestion-picture  PNG of cell density and global-routing overflow, with overflow by zone
 #   layout-STEP      one stage of the layout flow (floorplan, place, cts, ...)
 # VARIABLES
 #   BUILD            build folder (build)
@@ -84,4 +85,14 @@ $(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/placed.def $(PROJECT)/flow/picture.tcl
 	    PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
 	    $(OPENROAD) -no_init -exit $(PROJECT)/flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
 
-.PHONY: synth place route final layout-picture
+congestion-picture: $(LAYOUT_DIR)/congestion.png
+
+$(LAYOUT_DIR)/congestion.png: $(LAYOUT_RESULTS)/4_cts.odb $(PROJECT)/flow/congestion_map.py
+	SNC_DB=$< SNC_DEF=$(LAYOUT_DIR)/cts.def $(LAYPNR) -exit $(PROJECT)/flow/write_def.tcl > $(LAYOUT_DIR)/write_cts_def.log 2>&1
+	python3 $(PROJECT)/flow/congestion_map.py $(LAYOUT_DIR)/cts.def \
+	    --congestion $(LAYOUT_DIR)/reports/sky130hd/sambre_snc/base/congestion.rpt \
+	    --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	    $(foreach lef,$(wildcard $(abspath $(BUILD))/views/*.lef),--lef $(lef)) \
+	    --image $@ > $(LAYOUT_DIR)/congestion_zones.txt
+
+.PHONY: synth place route final layout-picture congestion-picture

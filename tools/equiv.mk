@@ -1,0 +1,82 @@
+EQUIV_TOOLS := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))/equiv
+EQUIV_DIR := $(BUILD)/equiv
+EQUIV_THREADS ?= 2
+EQUIV_BUDGET ?= 600
+EQCHECK ?= eqcheck
+PYTHON ?= python3
+
+EQUIV_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+    $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+    $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+
+# The newest layout database of the flow, unless a database or netlist is given
+EQUIV_LAYOUT ?= $(shell ls -t $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_RESULTS)/3_place.odb 2>/dev/null | head -n 1)
+
+# The checker refuses paths through a link and inputs in its own folder, so every job runs in the
+# real build folder and names its inputs from there.
+EQUIV_RUN = cd "$$(realpath $(BUILD))" &&
+EQUIV_SCAN_CONSTANTS := scan_en: 0, test_mode: 0
+equiv_comma := ,
+EQUIV_LIBERTY := $(subst ' ','$(equiv_comma) ',$(patsubst %,'%',$(EQUIV_LIBS)))
+
+# $(1) job, $(2) reference, $(3) netlist, $(4) constants, paths below the build folder; $(5)
+# what the verdict expects
+define equiv_job
+	sed -e 's|@REFERENCE@|$(2)|g' -e 's|@NETLIST@|$(3)|' -e 's|@CONSTANTS@|$(4)|' \
+	    -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" \
+	    -e 's|@STAGES@|$(SYNTH_DIR:$(BUILD)/%=%)/stages|' -e 's|@JOB@|equiv/$(1)|g' \
+	    -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@BUDGET@|$(EQUIV_BUDGET)|' \
+	    $(EQUIV_TOOLS)/job.yaml.in > $(EQUIV_DIR)/$(1).yaml
+	rm -f $(EQUIV_DIR)/$(1).json
+	$(EQUIV_RUN) $(EQCHECK) --config equiv/$(1).yaml > equiv/$(1).out 2>&1; echo $$? > equiv/$(1).exit
+	$(PYTHON) $(EQUIV_TOOLS)/verdict.py $(EQUIV_DIR)/$(1).json --exit-code $$(cat $(EQUIV_DIR)/$(1).exit) $(5)
+endef
+
+# REFERENCE
+# The full reference keeps the scan outputs, which the RTL ties low and synthesis keeps so. The
+# other lacks them, because the layout drives them from the stitched chains.
+EQUIV_REMOVE_full :=
+EQUIV_REMOVE_noscan := --remove-port scan_out
+
+# Every x of the reference passes under golden_x: dont_care, so a kind of x that is not listed in
+# x_findings.txt stops the check until it has been reviewed.
+$(EQUIV_DIR)/reference_%.v: $(SYNTH_FILES) $(EQUIV_TOOLS)/x_findings.txt
+	mkdir -p $(EQUIV_DIR)
+	cd $(PROJECT) && TMPDIR=/tmp EDA_NO_STAMP=1 $(GATESYN) ref --top sambre_snc $(addprefix --lib ,$(EQUIV_LIBS)) \
+	    $(EQUIV_REMOVE_$*) --threads $(EQUIV_THREADS) --findings $(abspath $(EQUIV_DIR))/reference_$*_findings.txt \
+	    -o $(abspath $@) $(SYNTH_FILES) > $(abspath $(EQUIV_DIR))/reference_$*.log 2>&1
+	grep -E '^(x|z|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/reference_$*_findings.txt | sort \
+	    | diff $(EQUIV_TOOLS)/x_findings.txt - || { rm -f $@; exit 1; }
+
+# LAYOUT NETLIST
+# Written anew on every call, from whichever layout EQUIV_LAYOUT names at that time.
+equiv-layout-netlist:
+	@test -n "$(EQUIV_LAYOUT)" || { echo "equiv: no layout database in $(LAYOUT_RESULTS)"; exit 1; }
+	mkdir -p $(EQUIV_DIR)
+	case "$(EQUIV_LAYOUT)" in \
+	    *.odb) EQUIV_DB=$(EQUIV_LAYOUT) EQUIV_NETLIST=$(EQUIV_DIR)/layout_full.v \
+	        $(LAYPNR) -exit $(EQUIV_TOOLS)/write_netlist.tcl > $(EQUIV_DIR)/write_netlist.log 2>&1 ;; \
+	    *) cp $(EQUIV_LAYOUT) $(EQUIV_DIR)/layout_full.v ;; \
+	esac
+	echo "$(EQUIV_LAYOUT)" > $(EQUIV_DIR)/layout_source.txt
+	$(PYTHON) $(EQUIV_TOOLS)/netlist_copy.py $(EQUIV_DIR)/layout_full.v $(EQUIV_DIR)/layout.v --remove-port scan_out
+
+# PROOFS
+equiv: equiv-synth equiv-layout
+
+equiv-synth: $(NETLIST) $(EQUIV_DIR)/reference_full.v
+	$(call equiv_job,synth,equiv/reference_full.v,$(NETLIST:$(BUILD)/%=%),)
+
+equiv-layout: equiv-layout-netlist $(EQUIV_DIR)/reference_noscan.v
+	@echo "equiv: layout netlist from $$(cat $(EQUIV_DIR)/layout_source.txt)"
+	$(call equiv_job,layout,equiv/reference_noscan.v,equiv/layout.v,$(EQUIV_SCAN_CONSTANTS))
+
+# SELF-TEST
+# The output buffer of ahb_hrdata[0] is fed from the net of ahb_hrdata[1]. ECC_THRESHOLD resets to
+# 14, so a read of it after reset shows the two bits apart.
+equiv-selftest: equiv-layout-netlist $(EQUIV_DIR)/reference_noscan.v
+	$(PYTHON) $(EQUIV_TOOLS)/netlist_copy.py $(EQUIV_DIR)/layout_full.v $(EQUIV_DIR)/selftest.v \
+	    --remove-port scan_out --misconnect 'ahb_hrdata[0]' 'ahb_hrdata[1]'
+	$(call equiv_job,selftest,equiv/reference_noscan.v,equiv/selftest.v,$(EQUIV_SCAN_CONSTANTS),--expect difference --port 'ahb_hrdata[0]')
+
+.PHONY: equiv equiv-synth equiv-layout equiv-layout-netlist equiv-selftest
