@@ -7,6 +7,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 
 include tools/tools.mk
+include tools/equiv.mk
 include tools/checks.mk
 include scripts/checks.mk
 
@@ -42,7 +43,7 @@ $(UNIT_DIR)/%.pass: tests/unit/%.f tests/unit/%.sv $(UNIT_DIR)/vectors.stamp $(w
 
 # SIGN-OFF GROUPS
 bench:
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
 early: place
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --early $(LAYOUT_DIR)/placed.def --out $(BUILD)/signoff/early
@@ -51,7 +52,7 @@ floorplan-check: place
 	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk $(LAYOUT_DIR)/placed.def
 
 # CONTINUOUS INTEGRATION
-ci: check-model check-cases unit checks-test xcheck bench place early floorplan-check
+ci: check-model check-cases unit checks-test xcheck bench place early floorplan-check final equiv equiv-selftest
 
 # FULL SIGN-OFF
 signoff: final
