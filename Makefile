@@ -52,7 +52,7 @@ floorplan-check: place
 	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk $(LAYOUT_DIR)/placed.def
 
 # CONTINUOUS INTEGRATION
-ci: check-model check-cases unit checks-test xcheck bench place early floorplan-check final equiv equiv-selftest
+ci: check-model check-cases unit checks-test xcheck bench place early floorplan-check equiv equiv-selftest
 
 # FULL SIGN-OFF
 signoff: final
