@@ -3,10 +3,13 @@ design = "design.json"
 patience = 4
 related_clocks = [["clk", "hclk"]]
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/sambre_snc.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+synth = "$build/synth/sambre_snc.v"
+def = "$build/layout/final.def"
+gds = "$build/layout/final.gds"
 
 # MODES
 [[mode]]
