@@ -29,7 +29,7 @@ Bench runs are named by their plusargs (``+test=NAME``). Layout runs are recorde
        ready flag in advance, the SCK side switches at the column wrap and returns a
        page-done count, and a wrap with no ready page gives FFh and CRNR.
      - ``+test=workload`` (four pages, every byte across every wrap), ``+test=review``
-       (slow array that misses the wrap). Passed in the bench run (``runs/bench.rst``).
+       (slow array that misses the wrap). Passed (run record "Bench run").
    * - R2
      - high
      - Status crossing on a single toggle: during tR with SCK stopped, OIP rises and
@@ -40,7 +40,7 @@ Bench runs are named by their plusargs (``+test=NAME``). Layout runs are recorde
        end toggles, so that any number of updates shows as a change.
      - ``+test=crossings`` (13h and 10h polled with SCK stopped, and polled straight
        after the command), ``+test=review`` (one poll after 13h with SCK stopped),
-       ``+test=program``. Passed in the bench run (``runs/bench.rst``).
+       ``+test=program``. Passed (run record "Bench run").
    * - R3
      - high
      - A synchronizer on SCK has no edges before a command begins, so an octal 0Fh C0h
@@ -52,7 +52,7 @@ Bench runs are named by their plusargs (``+test=NAME``). Layout runs are recorde
      - ``+test=crossings`` (back-to-back commands at the shortest CS# high time in x1,
        x4 and x8), ``+test=reset_host`` (Get Feature straight after 13h),
        ``+test=review`` (octal 06h right after the Set Feature that selects x8).
-       Passed in the bench run (``runs/bench.rst``).
+       Passed (run record "Bench run").
    * - R4
      - high
      - No reset reaches the SCK half of the crossings. Reset by CS#, a 13h that ends
@@ -64,7 +64,7 @@ Bench runs are named by their plusargs (``+test=NAME``). Layout runs are recorde
        ``rst_n`` forces the SCK side busy.
      - ``+test=reset_core``, ``+test=reset_all`` (first command after each reset
        checked), ``+test=crossings`` (``rst_n`` right after 13h, 06h and 84h),
-       four-state simulation after reset. Passed in the bench run (``runs/bench.rst``).
+       four-state simulation after reset. Passed (run record "Bench run").
    * - R5
      - high
      - An erased page (all ones) is not a codeword, because the order of alpha
@@ -73,7 +73,7 @@ Bench runs are named by their plusargs (``+test=NAME``). Layout runs are recorde
      - Stored parity carries a constant offset that makes all ones a codeword. The
        decoder removes it before the syndromes.
      - ``+test=erased`` (0, 16 and 17 flips per codeword), model self-check of the
-       offset. Passed in the bench run (``runs/bench.rst``).
+       offset. Passed (run record "Bench run").
    * - R6
      - medium
      - An octal 06h has a single SCK edge, so a decoder that acts one edge late never
@@ -83,7 +83,7 @@ Bench runs are named by their plusargs (``+test=NAME``). Layout runs are recorde
        one stage more than the command count.
      - ``+test=reset_host`` (one-edge octal commands, CS# right after the last edge),
        ``+test=crossings`` (CS# swept across the clk phases), ``+test=review``.
-       Passed in the bench run (``runs/bench.rst``).
+       Passed (run record "Bench run").
    * - R7
      - medium
      - Codeword 0's corrections come out while the page is still filling, and with
@@ -93,21 +93,27 @@ Bench runs are named by their plusargs (``+test=NAME``). Layout runs are recorde
        the LOADING buffer's port 0, corrections first. The queue holds 2t entries, and
        a full queue stalls the Chien search, counted in the lane time.
      - ``+test=review`` (back-to-back page reads with 16 errors in every codeword),
-       ``+test=workload``. Passed in the bench run (``runs/bench.rst``).
+       ``+test=workload``. Passed (run record "Bench run").
    * - R8
      - high
      - The east column (424 x 1,713 um, 0.73 mm2) cannot hold the lanes: at the 55%
        rule it would be 128% full, and still 80% at 8.76 um2 a cell.
-     - Lane regions take the east column, the east part of the south band and the
-       channel ends beside the port-0 corners. No region above 65% after synthesis.
+     - The macro rows moved to the west edge, which widens the east column to 544 um,
+       and each lane takes one box of it, 0.423 mm2. No region above 65% after
+       synthesis.
      - Placed run (``runs/``): density per region from the floorplan check.
-       Routed run (``runs/``): congestion at global route. Placed run: lane regions at 59.8% and 60.9%; global route still overflows, open (``runs/placed-first.rst``).
+       Routed run (``runs/``): congestion at global route. Run 27 with one box per lane
+       routes with no violations, but global route is still 6,790 tracks over
+       capacity, open (record "First routing: congestion at global route"). Density of
+       the present boxes not yet recorded.
    * - R9
      - medium
      - The macro rows need about 1,630 um of height, leaving 83 um spare, so channels
        cannot grow, and a 55% outline below 3.98 mm2 cannot hold the rows at all.
-     - Channel heights are set from their pin and track counts. If the 55% outline is
-       too small, the macros are rearranged or rotated and the rule is kept.
+     - The rows sit 524.4 um apart, which leaves 107.86 um channels, and the bands take
+       the rest of the height (south 108.66 um, north 139 um). Lower rows and taller
+       channels routed worse. If the 55% outline is too small, the macros are
+       rearranged or rotated and the rule is kept.
      - Placed run (``runs/``) at the frozen outline, with global-route overflow.
        Planned.
    * - R10
@@ -119,16 +125,18 @@ Bench runs are named by their plusargs (``+test=NAME``). Layout runs are recorde
        taking the syndromes to the last correction written, and the limits hold its
        largest value over all runs to 1,150.
      - ``+test=workload`` (16 errors in every codeword, ``FIGURE lane_cycles``).
-       Passed in the bench run (``runs/bench.rst``).
+       Passed (run record "Bench run").
    * - R11
      - low
      - With the macros mirrored, two port-1 address pins of each 512x32 and four of
        each 256x32 end up on the south edge, near the west end, in the channel meant for
        the row above's port 0.
-     - They are fed through the 60 um gaps between macros and counted in the channel
-       budgets.
+     - They are fed through the 60 um gaps between macros, which also carry the
+       request buses and the host read path across the rows.
      - Placed run and routed run (``runs/``): pin access and global route around the
-       macros. Planned.
+       macros. Run 27 routes with no violations, but the busiest gap has about 205 nets
+       for 160 tracks at global route, open (record "First routing: congestion at
+       global route").
    * - R12
      - none
      - The cell limit is 166,000, twice the planned 83,000, so the size check would
@@ -136,7 +144,7 @@ Bench runs are named by their plusargs (``+test=NAME``). Layout runs are recorde
      - No change. The ceiling is twice the estimate on purpose, because synthesis
        settings alone move the count by about half. The planned size is met through
        LANES, chosen at the first synthesis.
-     - Synthesis cell count recorded in ``runs/``. 70,534 cells at LANES = 2 (``runs/synth-first-count.rst``).
+     - Synthesis cell count recorded in ``runs/``. 70,534 cells at LANES = 2 (run record "First synthesis and the choice of LANES").
    * - R13
      - high
      - The host raises CS# right on the last SCK edge of a 13h. The CS# reset reaches
@@ -147,7 +155,7 @@ Bench runs are named by their plusargs (``+test=NAME``). Layout runs are recorde
        the reset pins and reset-to-Q arcs to the flops they feed, at both corners, by
        the project's own script.
      - Routed run (``runs/``): the project's CS# hold check at the slow and fast
-       corners. ``+test=reset_host`` for the function, which passes (``runs/bench.rst``). The layout check fails on the first clock-tree run, open (``runs/placed-first.rst``).
+       corners. ``+test=reset_host`` for the function, which passes (run record "Bench run"). The layout check fails on the first clock-tree trial, open (run record "Placed design").
    * - R14
      - high
      - ``hrst_n`` falls while a D8h's row is being remapped. An asynchronous clear
@@ -158,7 +166,7 @@ Bench runs are named by their plusargs (``+test=NAME``). Layout runs are recorde
        core stays blocked until ``CONTROL.READY`` is set again. ``hrst_n`` is at least
        4 hclk cycles, one more than the sequence needs.
      - ``+test=reset_fabric`` (``hrst_n`` during a remapped erase, at its minimum
-       length), ``+test=reset_all``, ``+test=ahb_remap``. Passed in the bench run (``runs/bench.rst``).
+       length), ``+test=reset_all``, ``+test=ahb_remap``. Passed (run record "Bench run").
    * - R15
      - high
      - An octal 13h ends and the core finishes it while SCK is stopped. The host's
@@ -168,7 +176,7 @@ Bench runs are named by their plusargs (``+test=NAME``). Layout runs are recorde
        busy state. Only Read From Cache tests the flag, at its first dummy edge, after
        enough edges of its own.
      - ``+test=reset_host`` (one-edge octal 06h after a busy command with SCK
-       stopped), ``+test=crossings``. Passed in the bench run (``runs/bench.rst``).
+       stopped), ``+test=crossings``. Passed (run record "Bench run").
    * - R16
      - high
      - Continuous read over an uncorrectable page followed by a clean prefetched page.
@@ -177,7 +185,7 @@ Bench runs are named by their plusargs (``+test=NAME``). Layout runs are recorde
      - ECCS is the worst over the pages actually streamed since the 13h, held after
        CS# rises until the next read, and a dropped prefetch never counts.
      - ``+test=review`` (uncorrectable middle page, clean prefetched page),
-       ``+test=workload`` (ECCS after CS# rises). Passed in the bench run (``runs/bench.rst``).
+       ``+test=workload`` (ECCS after CS# rises). Passed (run record "Bench run").
    * - R17
      - medium
      - The respin's REFRESH bit compared with ``ECC_THRESHOLD``. A sequencer that sets

@@ -53,6 +53,43 @@ Ports and clocks
   ``host_cs_n`` plays no part in scan shift. ``scan_in`` and ``scan_out`` carry 16
   chains, each within one clock domain.
 
+Pins
+----
+
+The pin placer chooses each pin's place within its span on every run, so positions are
+fixed only by the run that makes the hand-off views. Pins on the north and south edges are
+on met2 and those on the west edge on met3. The east edge has no pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 8 32
+
+   * - Side
+     - Ports
+     - Pins
+     - Span (um)
+   * - West
+     - ``host_sck``, ``host_cs_n``, ``host_dq_in[7:0]``, ``host_dq_out[7:0]``,
+       ``host_dq_oe[7:0]``
+     - 26
+     - y 696.5 to 1,016.5
+   * - South
+     - ``arr_*``, ``clk``, ``rst_n``
+     - 61
+     - whole edge
+   * - North
+     - ``ahb_*``
+     - 86
+     - x 500 to 2,025.98
+   * - North
+     - ``hclk``, ``hrst_n``, ``scan_en``, ``test_mode``, ``scan_in[15:0]``,
+       ``scan_out[15:0]``
+     - 36
+     - whole edge
+
+The outline is 2,570 x 1,713 um for now. It is fixed at RTL freeze from the utilization
+rule in the Sambre-SNC specification (section Outline), and the spans may move with it.
+
 Reset sequence
 --------------
 
@@ -91,42 +128,50 @@ pins within the chip budget.
 Hand-off views
 --------------
 
-``make handoff`` rebuilds the block and writes the views to ``build/handoff/``:
+The build makes the views below, in the default build folder. None of them is
+committed, and none is signed off yet (the README gives the block's sign-off state).
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 30 48
+   :widths: 12 16 34 38
 
    * - View
+     - Target
      - File
      - Content
-   * - GDS
-     - ``sambre_snc.gds``
-     - Layout with the SRAM and standard-cell layouts merged in.
-   * - LEF
-     - ``sambre_snc.lef``
-     - Abstract: outline, pins by side, met1 to met4 obstructions, met5 supply pins.
-   * - Liberty
-     - ``sambre_snc_ss_100C_1v60.lib``, ``sambre_snc_ff_n40C_1v95.lib``
-     - Timing model per corner, from the routed block with its parasitics.
    * - Netlist
-     - ``sambre_snc.v``
-     - Final gate-level netlist with scan and spare cells, without power pins.
-   * - SPEF
-     - ``sambre_snc_max.spef``, ``sambre_snc_min.spef``
-     - Extracted parasitics.
+     - ``make synth``
+     - ``build/synth/sambre_snc.v``
+     - Synthesized netlist, before scan, spare cells and layout.
+   * - DEF
+     - ``make place``
+     - ``build/layout/placed.def``
+     - Placed design.
+   * - DEF
+     - ``make final``
+     - ``build/layout/final.def``
+     - Routed design.
+   * - GDS
+     - ``make final``
+     - ``build/layout/final.gds``
+     - Routed layout with the standard-cell and SRAM layouts merged in.
    * - SDC
-     - ``sambre_snc_func.sdc``, ``sambre_snc_shift.sdc``
-     - Constraints for each mode, as used for sign-off.
+     - none
+     - ``constraints/sambre_snc.sdc``
+     - Constraints for both modes, chosen by ``SIGNOFF_MODE`` (``func`` or ``shift``).
+       Without it the file gives the layout's own mode, which is not for sign-off.
 
-None of these files is committed. They are made from a clean checkout by ``make
-handoff``, which runs the flow through routing first when its database is missing. The
-block's sign-off state is given in the README; until ``make signoff`` passes, the views
-come from the best routed database and are not signed off.
+Each target runs the earlier steps as needed. The final netlist with scan and spare cells,
+and an extraction of the routed block, are left among the layout flow's own results
+(``6_final.v`` and ``6_final.spef`` under ``build/layout/results/``), but no target
+delivers or checks them. The constraints take their port budgets from the sign-off
+command's SDC helpers, so a tool that reads them needs that command installed.
+
+LEF, Liberty and SPEF views are not built yet, and there is no hand-off target or folder.
 
 Respin
 ------
 
 A metal-only respin changes only layers above li1. It adds 2 dummy cycles to octal Read
-From Cache and a REFRESH bit in ``STATUS[16]`` (see the interface note). Its views are
-made the same way and keep the base's LEF, pin positions and power pins.
+From Cache and a REFRESH bit in ``STATUS[16]`` (see the interface note). Its layout
+keeps the base's outline, pin positions and power pins.

@@ -495,11 +495,25 @@ Clocks and modes
 There are two modes. ``func`` has ``scan_en`` and ``test_mode`` at 0. ``shift`` has
 every clock at 40 ns (25 MHz) and ``scan_en`` and ``test_mode`` at 1.
 
-Clock trees: clk from the south edge over the whole die; sck from the west pin to the
-west band and the nine port-1 clock pins; hclk from the north edge to the AHB logic.
-Clock gating uses the ``clock_gate`` wrapper around ``sky130_fd_sc_hd__sdlclkp_1``, with
-``test_mode`` on its test enable, on each lane's wide register groups, each table entry
-and the wide core registers, plus the gates that synthesis infers.
+Clock trees
+~~~~~~~~~~~
+
+clk enters on the south edge and its tree covers the whole die. sck enters on the west
+edge and feeds the host logic and the nine port-1 clock pins. hclk enters on the north
+edge and feeds the AHB logic. Clock nets are routed on met3 and met4. Clock gating uses
+the ``clock_gate`` wrapper around ``sky130_fd_sc_hd__sdlclkp_1``, with ``test_mode`` on
+its test enable, on each lane's wide register groups, each table entry and the wide core
+registers, plus the gates that synthesis infers.
+
+The trees are built once the lane regions have been dropped (see Placement regions).
+hclk is then balanced to clk, because the two are timed together and the clk tree comes
+out deeper through its cascaded clock gates. Clock buffers (``sky130_fd_sc_hd__clkbuf_2``)
+are added at the ``hclk`` pin until the mean clock latency of the hclk registers at the
+slow corner is within 0.1 ns of that of the clk registers, and the flow stops if the two
+end more than 0.2 ns apart. Without the balance, hold repair between the two clocks put
+buffers on setup-critical paths. The port budgets count from the registers' mean clock
+arrival, which exists only after the tree, so the constraints are read again before
+timing repair.
 
 Crossings
 ---------
@@ -837,19 +851,22 @@ Floorplan
 
 The block is one flat level. The nine macros take 52% of the outline, and hard lanes of
 about 0.5 mm2 each would strand most of the channel area, so the lanes are placed flat in
-regions.
+regions. The macro rows stand 60 um from the west edge, and the two lanes share the east
+column beside the port-0 corners of the rows.
 
 Outline
 ~~~~~~~
 
-The outline is a 3:2 rectangle, first 4.40 mm2 (2,570 x 1,713 um), and is fixed at RTL
-freeze from a starting utilization of 55%. Utilization counts the standard-cell area
-with scan, spare and tap cells, before the clock tree and repair, over the core less the
-macros and their halos.
+The outline is a 3:2 rectangle, 2,570 x 1,713 um (4.40 mm2), and is fixed at RTL freeze
+from a starting utilization of 55%. Utilization counts the standard-cell area with scan,
+spare and tap cells, before the clock tree and repair, over the core less the macros and
+their halos. The rule has not been applied yet, so every layout run so far uses this
+first outline. The core holds 625 rows of 5,562 sites, from (5.52, 5.44) to (2,564.04,
+1,705.44) um, and the margin outside it keeps the cells clear of the pins.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 64 36
 
    * - Item
      - Size
@@ -860,96 +877,286 @@ macros and their halos.
    * - Nine macros, 3 x (2 x 0.285 + 0.191)
      - 2.28 mm2
    * - Row width, 479.78 + 60 + 683.1 + 60 + 683.1
-     - 1,966 um
-   * - Stack height, 160 + 3 x 416.54 + 2 x 110
-     - 1,630 um
-   * - North band left at 1,713 um
-     - 83 um
-   * - Area left for cells, 4.40 - 2.28
-     - 2.12 mm2, 1.17 mm2 of cells at 55%
+     - 1,965.98 um
+   * - Width, 60 (west band) + 1,965.98 + 544.02 (east column)
+     - 2,570 um
+   * - Height, 108.66 (south band) + 3 x 416.54 + 2 x 107.86 (channels) + 139 (north
+       band)
+     - 1,713 um
+   * - Core less the macros and their 10 um halos, 4.349 - 3 x (2 x 0.307 + 0.209)
+     - 1.88 mm2, 1.04 mm2 of cells at 55%
 
-A 3:2 outline below about 3.98 mm2 is less than 1,630 um tall and cannot hold the stack.
-If the 55% rule gives a smaller outline, the macros are rearranged or rotated and the
-rule stands.
+The bands, rows and channels take the whole height. If the 55% rule gives a smaller
+outline, the macros are rearranged or rotated and the rule stands.
 
-Regions
-~~~~~~~
+Macro rows
+~~~~~~~~~~
+
+Each page buffer has one row, buffer 0 at the south next to the array pins. From west to
+east a row holds ``spare`` (256x32), ``data_hi`` and ``data_lo`` (512x32), with 60 um
+gaps. Every macro is mirrored about its vertical axis (MY), so port 1's data and clock
+pins face north with its address pins at the west end, and port 0's data pins face south
+with its address and control pins at the east end. The three macros of a row share their
+top edge.
+
+.. list-table:: Lower-left corners (um)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Macro
+     - x
+     - y, buffer 0
+     - y, buffer 1
+     - y, buffer 2
+   * - ``spare``
+     - 60
+     - 127.7
+     - 652.1
+     - 1,176.5
+   * - ``data_hi``
+     - 599.78
+     - 108.66
+     - 633.06
+     - 1,157.46
+   * - ``data_lo``
+     - 1,342.88
+     - 108.66
+     - 633.06
+     - 1,157.46
+   * - Row top
+     -
+     - 525.2
+     - 1,049.6
+     - 1,574.0
+
+Each row top sits 0.8 um above a multiple of 6.9 um (76, 152 and 228 steps), an offset at
+which these SRAMs are known to route, so the rows are 524.4 um apart. That leaves
+channels of 107.86 um under the data macros and 126.9 um under the spare macros. Every
+macro has a 10 um halo that holds no cell, row or tap, and global placement blocks the
+same 10 um.
+
+After MY, a few port-1 address pins sit on the south edge of each macro near its west end
+(``addr1[8:7]`` of the 512x32, ``addr1[7:4]`` of the 256x32). They are fed through the
+60 um gaps. The gaps and the west band also carry every other net that crosses the rows,
+mainly the request buses that go to all three buffers and the host read path. In run 27
+of the record "First routing: congestion at global route", the busiest gap carried about
+205 nets for about 160 tracks, and global routing ended 6,790 tracks over capacity, which
+the detailed router then cleared with no violations.
+
+Areas
+~~~~~
+
+Placement is free outside the regions below. The table gives what each area is planned
+for.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 60
+   :widths: 16 24 60
 
-   * - Region
-     - Place
+   * - Area
+     - Place (um)
      - Content
    * - West band
-     - x 0 to 180 um
+     - x 0 to 60
      - Host pins at mid-height, output and enable registers beside them, command
        decoder, read mux from the three buffers.
-   * - Buffer rows
-     - x 180 to 2,146 um
-     - One row per buffer, [256x32][512x32][512x32] from west to east with 60 um gaps.
-       Every macro is mirrored about its vertical axis (MY), so port 1's data and clock
-       pins face north with its address pins at the west end, and port 0's data pins
-       face south with its address and control pins at the east end.
+   * - Macro rows
+     - x 60 to 2,025.98
+     - One row per buffer, as above.
    * - South band
-     - y 0 to 160 um
+     - y 0 to 108.66
      - Array pins and registers, fill path, encoder, port-0 logic of buffer 0.
    * - Channels
-     - 110 um between rows
+     - 107.86 between rows
      - Port 1 of the row below (sck, towards the west) and port 0 of the row above
        (clk, towards the east).
    * - North band
-     - above the top row
-     - Port 1 of buffer 2, AHB and scan pins.
+     - y 1,574 to 1,713
+     - AHB pins, AHB slave, table and remap, port 1 of buffer 2, scan pins.
    * - East column
-     - x 2,146 to 2,570 um
-     - Lane logic beside the port-0 corners, AHB slave and table at the top.
+     - x 2,025.98 to 2,570
+     - The two lanes, beside the port-0 corners of the rows.
 
-The east column alone is 424 x 1,713 um, 0.73 mm2, against about 0.9 mm2 that two lanes
-need at 55%. Each lane therefore gets a placement region made of the east column, the
-east part of the south band and the east ends of the channels next to the port-0
-corners. No region may pass 65% after synthesis. Their Chien sums are kept out of the
-west two thirds of the channels, which carry the SRAM ports and their registers.
+Placement regions
+~~~~~~~~~~~~~~~~~
 
-After MY, a few port-1 address pins sit on the south edge of each macro near its west
-end (``addr1[8:7]`` of the 512x32, ``addr1[7:4]`` of the 256x32). They are fed through
-the 60 um gaps and counted in the channel budgets. Each channel carries about 370 macro
-pins. Channel heights are set from the pins and tracks that each carries. If global
-routing overflows there, the macros are rearranged rather than the lane regions
-squeezed.
+The regions are exclusive. Their members stay inside and no other cell enters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 12 24 18
+
+   * - Region
+     - Box (um)
+     - Area
+     - Members
+     - Held through
+   * - lane0
+     - x 2,065.98 to 2,564.04, y 5.44 to 855.44
+     - 0.423 mm2
+     - ``u_lane[0]``
+     - placement
+   * - lane1
+     - x 2,065.98 to 2,564.04, y 855.44 to 1,705.44
+     - 0.423 mm2
+     - ``u_lane[1]``
+     - placement
+   * - fabric
+     - x 500 to 2,065.98, y 1,584 to 1,705.44
+     - 0.190 mm2
+     - ``u_ahb``, ``u_table``, ``u_remap``
+     - global placement
+
+The lane boxes split the column at the middle of the core rows, lane 0 to the south. They
+start 40 um east of the macros, which leaves the 10 um halo and a 30 um strip along the
+macros' east edges open to other logic, for the port-0 pins there and the wires between
+the channels. The fabric box lies in the north band under the AHB pins, because the AHB
+slave, the table and the remap share the table's 1,472 wires. No region may pass 65%
+after synthesis, and the floorplan check holds the lane regions to it on the placed
+design.
+
+Global placement is routability- and timing-driven at a target density of 0.45. Repair
+buffers placed among a lane's cells join that lane before each legalization. The fabric
+region is dropped before detailed placement, and the lane regions before the clock tree,
+since the tree's new buffers belong to no region and would be pushed out of the lanes.
+Later legalizations move cells by a few sites only, so the lanes stay where they were
+placed.
+
+Changes from the first floorplan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first placed design on the plan's floorplan met placed timing but overflowed at
+global route by 102,229 tracks. The causes were found one run at a time, and each change
+below was judged at global route. The runs and their figures are in the run record
+"First routing: congestion at global route".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - Item
+     - First floorplan
+     - Now
+     - Reason
+   * - Macro rows
+     - From x 180
+     - From x 60
+     - The lane regions were L-shaped and 70% full, with an arm under the port-0 pins of
+       buffer 0. The rows moved west to widen the east column from 424 to 544 um.
+   * - Lane regions
+     - East column, east part of the south band and channel ends
+     - One box of the east column each
+     - As above.
+   * - Lane regions at the clock tree
+     - Kept
+     - Dropped before the tree
+     - The fences pushed lane 0's leaf buffers into channel 1, with leaf wires up to
+       1.2 mm and 3.0 ns of skew on clk.
+   * - Halo in global placement
+     - 40 um, the platform's default
+     - 10 um
+     - The 40 um halo hid 45% of the free rows and packed the rest at 62%.
+   * - AHB slave, table and remap
+     - Top of the east column
+     - North band from x 500
+     - Without a region they drifted across the die, away from their shared wires.
+   * - Bands and channels
+     - South 160 um, channels 110 um, north 83 um
+     - South 108.66 um, channels 107.86 um, north 139 um
+     - The rows follow the 6.9 um rule and the north band holds the AHB logic. Lower
+       rows and taller channels both routed worse.
+   * - Placement density
+     - 0.55
+     - 0.45
+     - Overflow fell from 15,771 to 9,631 tracks, and detailed routing finished for the
+       first time (runs 12 and 15).
+   * - hclk tree
+     - Built alone
+     - Balanced to clk
+     - See Clock trees. Setup WNS after the tree, before repair, went from -1.25 to
+       -0.89 ns (runs 15 and 21).
+   * - met5 strap offset
+     - Not set
+     - 15.8 um
+     - Other offsets leave straps partly over the met4 ends at the macro edges, with no
+       room for a via (see Power grid).
 
 Pins by side
 ~~~~~~~~~~~~
 
+The pin placer chooses each pin's place within its span on every run. The east edge has
+no pins.
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 66 20
+   :widths: 12 54 8 26
 
    * - Side
      - Ports
      - Pins
+     - Span (um)
    * - West
      - ``host_sck``, ``host_cs_n``, ``host_dq_in[7:0]``, ``host_dq_out[7:0]``,
-       ``host_dq_oe[7:0]``, at mid-height
+       ``host_dq_oe[7:0]``
      - 26
+     - y 696.5 to 1,016.5, mid-height
    * - South
      - ``arr_*``, ``clk``, ``rst_n``
      - 61
+     - whole edge
    * - North
-     - ``ahb_*`` (towards the east end, over the AHB logic), ``hclk``, ``hrst_n``,
-       ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
-     - 122
+     - ``ahb_*``
+     - 86
+     - x 500 to 2,025.98, over the fabric region
+   * - North
+     - ``hclk``, ``hrst_n``, ``scan_en``, ``test_mode``, ``scan_in[15:0]``,
+       ``scan_out[15:0]``
+     - 36
+     - whole edge
 
 Power grid
 ~~~~~~~~~~
 
-Standard cells take power from met1 rails. met4 carries vertical straps and met5
-horizontal straps, which also cross every macro's met4 ring and connect to it. Signals
-stay on met1 to met4. The macros' supplies are ``vccd1`` and ``vssd1``. Static IR drop is
-at most 3% per rail, 54 mV at 1.8 V, with 6 mW taken for each SRAM (54 mW, 30 mA for the
-nine). The block is flat, so the whole 3% belongs to this level; the chip shares out its
-own budget above it.
+Standard cells take power from met1 rails, and met4 and met5 straps form the grid above
+them. The met5 straps are the block's ``VDD`` and ``VSS`` pins. Each SRAM has its own ring
+on met3 and met4 for ``vccd1`` and ``vssd1``, and the met5 straps cross every macro and
+connect to the ring's met4 sides.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 12 14 14
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pitch (um)
+     - Offset (um)
+   * - met1
+     - Rails along the rows
+     - 0.48
+     - row
+     -
+   * - met4
+     - Vertical straps, joined to met1
+     - 1.6
+     - 27.14
+     - 13.57
+   * - met5
+     - Horizontal straps, joined to met4 and to the macro rings
+     - 1.6
+     - 27.2
+     - 15.8
+
+The met4 straps and the rings' met4 sides end near each macro's top and bottom edge. A
+met5 strap that overlaps such an end by a fraction of its width leaves no room for a via,
+and for the present rows only offsets from 15.7 to 15.9 um keep every strap clear. A move
+of the rows therefore needs a new offset. Signals use met1 to met4 and clock nets met3 and
+met4, so met5 carries the grid alone.
+
+Static IR drop is at most 3% per rail, 54 mV at 1.8 V, with 6 mW taken for each SRAM
+(54 mW, 30 mA for the nine). The block is flat, so the whole 3% belongs to this level, and
+the chip shares out its own budget above it. The grid has been checked for connectivity
+only (clean on both nets in run 27). IR drop has not been analysed yet.
 
 Test and spare cells
 ~~~~~~~~~~~~~~~~~~~~
