@@ -25,7 +25,10 @@ module sambre_snc_tb;
   localparam int FILE_SLOTS = 19;
   localparam int SLOT_CAPTURED = 19;              // last program stream, read back
   localparam int SLOT_CLEARED = 20;               // buffer after a clear, record included
-  localparam int SLOTS = 21;
+  localparam int SLOT_LANE_EVEN = 21;             // page_clean with flips built by the bench
+  localparam int SLOT_LANE_ODD = 22;
+  localparam int SLOT_LANE_BOTH = 23;
+  localparam int SLOTS = 24;
 
   localparam int PROGRAM_RANDOM = 0;
   localparam int PROGRAM_ZEROS = 1;
@@ -71,6 +74,7 @@ module sambre_snc_tb;
   localparam logic [11:0] REG_BBT = 12'h100;
 
   localparam logic [31:0] BLOCK_ID = 32'h5343_0100;
+  localparam logic [31:0] ENTRY_FIELDS = 32'h87FF_07FF;   // valid, bad block, spare block
   localparam logic [23:0] DEFAULT_TRIM_ID = 24'h7A_51_2C;
 
   // TIMING OF THE SPECIFICATION (ns)
@@ -247,6 +251,9 @@ module sambre_snc_tb;
       SLOT_ECCS_15:       return "eccs_15";
       SLOT_CAPTURED:      return "captured";
       SLOT_CLEARED:       return "cleared";
+      SLOT_LANE_EVEN:     return "lane_even";
+      SLOT_LANE_ODD:      return "lane_odd";
+      SLOT_LANE_BOTH:     return "lane_both";
       default:            return $sformatf("stream_%0d", slot - SLOT_STREAM);
     endcase
   endfunction
@@ -727,7 +734,8 @@ module sambre_snc_tb;
   realtime     ahb_address_time = 0.0;      // edge that sampled the last address phase
   realtime     ahb_data_end_time = 0.0;     // edge that ended the last data phase
 
-  task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [2:0] size,
+  // With follow set, a read of the same word has its address phase in the write's data phase.
+  task automatic ahb_transfer(input bit write, input bit follow, input logic [11:0] address, input logic [2:0] size,
                               input logic [31:0] write_data, output logic [31:0] read_data);
     logic [31:0] junk;
     @(posedge hclk);
@@ -743,12 +751,23 @@ module sambre_snc_tb;
     ahb_address_time = $realtime + 0.001;
     @(posedge hclk);
     #(1.0);
+    if (follow) begin
+      ahb_hsel = 1'b1;
+      ahb_htrans = 2'b10;
+      ahb_haddr = {address[11:2], 2'b00};
+      ahb_hwrite = 1'b0;
+      ahb_hsize = 3'd2;
+      ahb_hwdata = write_data;
+      @(hclk_sample);
+      @(posedge hclk);
+      #(1.0);
+    end
     junk = random_word();
     ahb_hsel = junk[0];
     ahb_htrans = {1'b0, junk[1]};
     ahb_haddr = junk[13:2];
     ahb_hwrite = junk[14];
-    ahb_hwdata = write ? write_data : random_word();
+    ahb_hwdata = (write && !follow) ? write_data : random_word();
     @(hclk_sample);
     ahb_data_end_time = $realtime + 0.001;
     read_data = ahb_hrdata;
@@ -758,6 +777,7 @@ module sambre_snc_tb;
 
   // Transfers run in one process, as the host's commands do.
   bit          ahb_request_write = 1'b0;
+  bit          ahb_request_follow = 1'b0;
   logic [11:0] ahb_request_address = 12'h000;
   logic [2:0]  ahb_request_size = 3'd2;
   logic [31:0] ahb_request_wdata = 32'h0;
@@ -768,7 +788,8 @@ module sambre_snc_tb;
   initial begin : ahb_master
     forever begin
       wait (ahb_requests != ahb_completions);
-      ahb_transfer(ahb_request_write, ahb_request_address, ahb_request_size, ahb_request_wdata, ahb_request_rdata);
+      ahb_transfer(ahb_request_write, ahb_request_follow, ahb_request_address, ahb_request_size, ahb_request_wdata,
+                   ahb_request_rdata);
       ahb_completions = ahb_requests;
     end
   end
@@ -776,6 +797,7 @@ module sambre_snc_tb;
   task automatic ahb_access(input bit write, input logic [11:0] address, input logic [2:0] size,
                             input logic [31:0] write_data, output logic [31:0] read_data);
     ahb_request_write = write;
+    ahb_request_follow = 1'b0;
     ahb_request_address = address;
     ahb_request_size = size;
     ahb_request_wdata = write_data;
@@ -796,6 +818,19 @@ module sambre_snc_tb;
 
   task automatic ahb_read(input logic [11:0] address, output logic [31:0] data);
     ahb_access(1'b0, address, 3'd2, 32'h0, data);
+  endtask
+
+  // Write, then read the same word with no idle cycle between them.
+  task automatic ahb_write_read(input logic [11:0] address, input logic [2:0] size, input logic [31:0] write_data,
+                                output logic [31:0] read_data);
+    ahb_request_write = 1'b1;
+    ahb_request_follow = 1'b1;
+    ahb_request_address = address;
+    ahb_request_size = size;
+    ahb_request_wdata = write_data;
+    ahb_requests++;
+    wait (ahb_completions == ahb_requests);
+    read_data = ahb_request_rdata;
   endtask
 
   task automatic ahb_expect(input logic [11:0] address, input logic [31:0] expected, input string label);
@@ -1225,6 +1260,33 @@ module sambre_snc_tb;
         fail($sformatf("%s: write beat %0d is %04h, expected %04h", label, beat, captured[beat], write_mem[index*BEATS + beat][15:0]));
   endtask
 
+  // A page made from another: the same stream, page and record, to be changed by flips.
+  task automatic copy_slot(input int target, input int source);
+    for (int beat = 0; beat < BEATS; beat++) stream_mem[target*BEATS + beat] = stream_mem[source*BEATS + beat];
+    for (int word = 0; word < HOST_WORDS; word++) page_mem[target*HOST_WORDS + word] = page_mem[source*HOST_WORDS + word];
+    for (int index = 0; index < 3; index++) ecc_mem[target*3 + index] = ecc_mem[source*3 + index];
+  endtask
+
+  // Flip stream bit p of a codeword as the array returns it. The page after correction is unchanged.
+  task automatic flip_stream_bit(input int slot, input int codeword, input int position);
+    int offset;
+    offset = codeword * 1056 + position / 8;
+    stream_mem[slot*BEATS + offset / 2][8*(offset % 2) + 7 - position % 8] ^= 1'b1;
+  endtask
+
+  // Sector bytes of a page with no uncorrectable codeword, with the record and ECCS that follow.
+  task automatic set_sectors(input int slot, input logic [31:0] sectors, input int threshold);
+    logic [7:0] largest;
+    largest = 8'h00;
+    for (int codeword = 0; codeword < 4; codeword++)
+      if (sectors[8*codeword +: 8] > largest) largest = sectors[8*codeword +: 8];
+    ecc_mem[slot*3] = {1'b0, sectors};
+    ecc_mem[slot*3 + 1] = {25'h0, largest};
+    ecc_mem[slot*3 + 2] = (largest == 0) ? 33'h0 : (largest < threshold) ? 33'h1 : 33'h3;
+    page_mem[slot*HOST_WORDS + PAGE_WORDS] = {1'b0, sectors};
+    page_mem[slot*HOST_WORDS + PAGE_WORDS + 1] = {25'h0, largest};
+  endtask
+
   // The last captured program stream becomes a page that reads back without errors.
   task automatic keep_capture_as_page();
     logic [7:0] value;
@@ -1431,11 +1493,41 @@ module sambre_snc_tb;
     expect_status(8'h07, 8'h00, "E_FAIL after a good erase");
     expect_no_command("program run");
     note("D8h: page bits kept, remap applied, E_FAIL follows arr_rsp_fail, WEL cleared");
+
+    // Buffer 2 as HOST and as LOADING
+    // After rst_n buffer 0 is HOST and 1 and 2 are clean. The 13h takes 1 and frees 0, and the
+    // 02h right after it takes clean buffer 2 and frees 1. Neither FREE buffer is clean while the
+    // 84h that follows streams in. Later a 13h takes 0 and frees 2, and the next 13h, while 2 is
+    // still being cleared, fills 2.
+    core_reset_pulse(RST_MIN_CYCLES);
+    wait_ready(CLEAR_MAX_CYCLES * clk_period + 2000.0);
+    set_mode(MODE_X8);
+    page_read(4*64, SLOT_PAGE_CLEAN, "page before the loads");
+    load_tx_from_case(PROGRAM_PARTIAL);
+    program_load(OP_PROGRAM_LOAD, 3000, 3000, 64);
+    program_load(OP_RANDOM_LOAD, 0, 0, 512);
+    program_load(OP_RANDOM_LOAD, 4096, 4096, 16);
+    #(T_STATUS);
+    read_cache(OP_READ_CACHE, 0, 520, 1'b1);
+    compare_load(PROGRAM_PARTIAL, 0, "84h with no clean buffer");
+    read_cache(OP_READ_CACHE, 2990, 84, 1'b1);
+    compare_load(PROGRAM_PARTIAL, 2990, "02h right after a page read");
+    spi_command(OP_WRITE_ENABLE);
+    program_execute(4*64 + 1, 1'b0, PROGRAM_PARTIAL, "program right after a page read");
+    page_read(4*64 + 2, SLOT_PAGE_CLEAN, "page after the program");
+    page_read(4*64 + 3, SLOT_PAGE_ERR16, "page while the last HOST buffer clears");
+    expect_status(8'h30, 8'h30, "ECCS of the page read while a buffer clears");
+    ahb_expect(REG_ECC_SECTORS, slot_sectors(SLOT_PAGE_ERR16), "ECC_SECTORS of the page read while a buffer clears");
+    check_page(SLOT_PAGE_ERR16, "page read while a buffer clears");
+    expect_no_command("buffer 2");
+    note("02h and 84h right after 13h, program, then two 13h close together: loads, stream and corrections match");
   endtask
 
   // RUN: PAGE READ
   task automatic run_page_read();
     int cases [$];
+    int positions [$];
+    int lane_time [2];
     int row;
     logic [31:0] register;
     power_up();
@@ -1485,6 +1577,58 @@ module sambre_snc_tb;
     expect_status(8'h30, 8'h30, "ECCS with threshold 0");
     note("ECCS follows ECC_THRESHOLD: 15 below 16 gives 01, 13 at 13 gives 11, clean page 00");
     print_lane_cycles(1'b0);
+
+    // The same flips in codeword 0 and in codeword 1
+    // Both codewords have the same syndromes, so lanes 0 and 1 must take the same time over them.
+    ahb_write(REG_ECC_THRESHOLD, 14);
+    positions = '{3, 517, 1030, 1999, 2600, 3333, 3801, 4100};
+    copy_slot(SLOT_LANE_EVEN, SLOT_PAGE_CLEAN);
+    copy_slot(SLOT_LANE_ODD, SLOT_PAGE_CLEAN);
+    foreach (positions[index]) begin
+      flip_stream_bit(SLOT_LANE_EVEN, 0, positions[index]);
+      flip_stream_bit(SLOT_LANE_ODD, 1, positions[index]);
+    end
+    set_sectors(SLOT_LANE_EVEN, 32'h0000_0008, 14);
+    set_sectors(SLOT_LANE_ODD, 32'h0000_0800, 14);
+    cases = '{SLOT_LANE_EVEN, SLOT_LANE_ODD};
+    foreach (cases[index]) begin
+      ahb_write(REG_LANE_CYCLES, 32'h0);
+      page_read(row + 30 + index, cases[index], slot_name(cases[index]));
+      expect_status(8'h31, {2'b00, slot_eccs(cases[index]), 4'h0}, {slot_name(cases[index]), " ECCS"});
+      ahb_expect(REG_ECC_SECTORS, slot_sectors(cases[index]), {slot_name(cases[index]), " ECC_SECTORS"});
+      read_cache(OP_READ_CACHE, 1024*index, 528, 1'b1);
+      compare_read(cases[index], 1024*index, slot_name(cases[index]));
+      read_cache(OP_READ_CACHE, RECORD_COLUMN, 8, 1'b1);
+      compare_read(cases[index], RECORD_COLUMN, {slot_name(cases[index]), " record"});
+      ahb_read(REG_LANE_CYCLES, register);
+      lane_time[index] = register[10:0];
+    end
+    // The search tests 8 positions a cycle from position 0, so the root at 4100 takes 512 cycles.
+    check(lane_time[1] >= 4100 / 8, $sformatf("lane time %0d for codeword 1 with its last flip at 4100", lane_time[1]));
+    check(lane_time[0] == lane_time[1],
+          $sformatf("lane time %0d for flips in codeword 0 but %0d for the same flips in codeword 1", lane_time[0], lane_time[1]));
+    note($sformatf("8 flips in codeword 0, then in codeword 1: corrected, lane time %0d in both lanes", lane_time[0]));
+
+    // Both lanes hand over 16 corrections at once
+    // The last root of codeword 0 is 4,224 positions (528 search cycles) after that of codeword 1,
+    // which ends 528 beats later, so both verdicts come in the same cycles.
+    copy_slot(SLOT_LANE_BOTH, SLOT_PAGE_CLEAN);
+    for (int index = 0; index < 16; index++) begin
+      flip_stream_bit(SLOT_LANE_BOTH, 0, 7 + 467*index);
+      flip_stream_bit(SLOT_LANE_BOTH, 1, 13 + 185*index);
+    end
+    set_sectors(SLOT_LANE_BOTH, 32'h0000_1010, 14);
+    ahb_write(REG_LANE_CYCLES, 32'h0);
+    page_read(row + 32, SLOT_LANE_BOTH, slot_name(SLOT_LANE_BOTH));
+    expect_status(8'h31, 8'h30, "lane_both ECCS");
+    ahb_expect(REG_ECC_SECTORS, slot_sectors(SLOT_LANE_BOTH), "lane_both ECC_SECTORS");
+    read_cache(OP_READ_CACHE, 0, 2048, 1'b1);
+    compare_read(SLOT_LANE_BOTH, 0, "lane_both");
+    read_cache(OP_READ_CACHE, RECORD_COLUMN, 8, 1'b1);
+    compare_read(SLOT_LANE_BOTH, RECORD_COLUMN, "lane_both record");
+    ahb_read(REG_LANE_CYCLES, register);
+    check(register[10:0] <= LANE_CYCLE_LIMIT, $sformatf("lane time %0d with both lanes correcting at once", register[10:0]));
+    note($sformatf("16 flips in codewords 0 and 1 with verdicts together: corrected, lane time %0d", register[10:0]));
   endtask
 
   // RUN: ERASED
@@ -1565,6 +1709,10 @@ module sambre_snc_tb;
   task automatic run_ahb_remap();
     int offsets [$];
     logic [31:0] value, entry_old, entry_new;
+    logic [31:0] written, expected;
+    logic [31:0] entries_written [0:63];
+    logic [11:0] address;
+    logic [10:0] bad_block, spare_block;
     int old_row, new_row, trial_row, offers;
     realtime rise;
     rst_n = 1'b0;
@@ -1610,6 +1758,33 @@ module sambre_snc_tb;
     ahb_write(REG_TRIM_CONFIG, 32'h0);
     note("unused offsets read 0, read-only registers ignore writes, only defined bits are kept");
 
+    // Reads right behind a write to the same register
+    offsets = '{REG_ID, REG_STATUS, REG_ECC_THRESHOLD, REG_ECC_SECTORS, REG_LANE_CYCLES, REG_TRIM_ID, REG_TRIM_CONFIG,
+                'h018, 'h0FC, REG_CONTROL};
+    foreach (offsets[index]) begin
+      for (int pass = 0; pass < 3; pass++) begin
+        written = (pass == 0) ? 32'hFFFF_FFFF : (pass == 1) ? 32'h0 : random_word();
+        case (12'(offsets[index]))
+          REG_ID:            expected = BLOCK_ID;
+          REG_STATUS:        expected = 32'h1;
+          REG_ECC_THRESHOLD: expected = written & 32'h1F;
+          REG_TRIM_ID:       expected = written & 32'h00FF_FFFF;
+          REG_TRIM_CONFIG:   expected = written & 32'h1;
+          REG_CONTROL:       expected = written & 32'h1;
+          default:           expected = 32'h0;
+        endcase
+        ahb_write_read(12'(offsets[index]), 3'd2, written, value);
+        check(value == expected, $sformatf("read right behind a write of %08h to %03h returned %08h, expected %08h",
+                                           written, offsets[index], value, expected));
+        ahb_expect(12'(offsets[index]), expected, $sformatf("register %03h after a write of %08h", offsets[index], written));
+      end
+    end
+    ahb_write(REG_CONTROL, 32'h0);
+    ahb_write(REG_TRIM_ID, 32'h0);
+    ahb_write(REG_TRIM_CONFIG, 32'h0);
+    ahb_write(REG_ECC_THRESHOLD, 32'hE);
+    note("a read in the data phase of a write to its register returns the written bits, LANE_CYCLES 0");
+
     // Byte and halfword lanes
     ahb_write(REG_TRIM_ID, 32'h0);
     ahb_write_sized(REG_TRIM_ID + 12'd0, 3'd0, 32'hEEEE_EE11);
@@ -1618,6 +1793,7 @@ module sambre_snc_tb;
     ahb_expect(REG_TRIM_ID, 32'h0000_2211, "byte 1");
     ahb_write_sized(REG_TRIM_ID + 12'd2, 3'd0, 32'hEE33_EEEE);
     ahb_expect(REG_TRIM_ID, 32'h0033_2211, "byte 2");
+    ahb_write(REG_BBT + 12'h028, 32'h0);
     ahb_write_sized(REG_BBT + 12'h028 + 12'd3, 3'd0, 32'h80EE_EEEE);
     ahb_expect(REG_BBT + 12'h028, 32'h8000_0000, "table byte 3");
     ahb_write_sized(REG_BBT + 12'h028 + 12'd2, 3'd1, 32'h0123_EEEE);
@@ -1628,6 +1804,37 @@ module sambre_snc_tb;
     ahb_expect(REG_BBT + 12'h028, 32'h0123_0756, "table byte 1");
     ahb_write(REG_BBT + 12'h028, 32'h0);
     note("byte and halfword writes change only their lanes");
+
+    // Every table entry, by word, byte and halfword
+    // Each write inverts the lanes it writes and offers the inverse of the entry on the others, so a
+    // lane that is written when it should not be, or not written, shows in the read behind it.
+    for (int index = 0; index < 64; index++) begin
+      address = REG_BBT + 12'(4*index);
+      expected = random_word() & ENTRY_FIELDS;
+      for (int step = 0; step < 8; step++) begin
+        written = ~expected;
+        if (step < 2) begin
+          expected = written & ENTRY_FIELDS;
+          ahb_write_read(address, 3'd2, written, value);
+        end else if (step < 6) begin
+          expected[8*(step - 2) +: 8] = written[8*(step - 2) +: 8] & ENTRY_FIELDS[8*(step - 2) +: 8];
+          ahb_write_read(address + 12'(step - 2), 3'd0, written, value);
+        end else begin
+          expected[16*(step - 6) +: 16] = written[16*(step - 6) +: 16] & ENTRY_FIELDS[16*(step - 6) +: 16];
+          ahb_write_read(address + 12'(2*(step - 6)), 3'd1, written, value);
+        end
+        check(value == expected, $sformatf("BBT[%0d] step %0d: read behind the write returned %08h, expected %08h",
+                                           index, step, value, expected));
+      end
+      entries_written[index] = expected;
+    end
+    for (int index = 0; index < 64; index++)
+      ahb_expect(REG_BBT + 12'(4*index), entries_written[index], $sformatf("BBT[%0d] after word, byte and halfword writes", index));
+    fabric_reset_pulse(HRST_MIN_CYCLES);
+    for (int index = 0; index < 64; index++)
+      ahb_expect(REG_BBT + 12'(4*index), entries_written[index] & 32'h7FFF_FFFF, $sformatf("BBT[%0d] after hrst_n", index));
+    for (int index = 0; index < 64; index++) ahb_write(REG_BBT + 12'(4*index), 32'h0);
+    note("every table entry takes words, bytes and halfwords in its own lanes; hrst_n clears only the valid bits");
 
     // Power-up load with a table
     for (int index = 0; index < 64; index++) table_plan[index] = 32'h0;
@@ -1669,6 +1876,28 @@ module sambre_snc_tb;
     ahb_read(REG_STATUS, value);
     check(value == 32'h100, $sformatf("STATUS %08h after a good erase", value));
     note("read, program and erase: first valid entry remaps, invalid and missing entries pass the row");
+
+    // Every entry remaps, each spare bit once at 0 and once at 1
+    array_erase_cycles = 8;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int index = 0; index < 64; index++) begin
+        bad_block = {6'(index), 5'b01010} ^ {11{pass[0]}};
+        spare_block = 11'(index * 299 + 1234) ^ {11{pass[0]}};
+        table_write(index, table_entry(1'b1, bad_block, spare_block));
+      end
+      for (int index = 0; index < 64; index++) begin
+        bad_block = {6'(index), 5'b01010} ^ {11{pass[0]}};
+        spare_block = 11'(index * 299 + 1234) ^ {11{pass[0]}};
+        spi_command(OP_WRITE_ENABLE);
+        row_command(OP_BLOCK_ERASE, {bad_block, 6'(index)});
+        wait_ready(20000.0);
+        expect_command(2, {spare_block, 6'(index)}, $sformatf("erase through BBT[%0d], pass %0d", index, pass));
+      end
+    end
+    for (int index = 0; index < 64; index++) table_write(index, table_plan[index]);
+    array_erase_cycles = 200;
+    expect_no_command("erases through every entry");
+    note("erases through each of the 64 entries give its spare block, with every spare bit seen at 0 and 1");
 
     // Table write finished before the command
     table_write(20, table_entry(1'b1, 310, 1600));
@@ -2429,6 +2658,50 @@ module sambre_snc_tb;
     set_feature(FEATURE_CONFIG, 8'h00);
     expect_no_command("FFh in a continuous read");
     note("FFh ends a continuous read: the ready prefetch is dropped and the next wrap misses");
+
+    // Read From Cache cut two edges before its wrap
+    // From column 4340 in x8 the first byte is launched on edge 11, so column 4351 on edge 22 and
+    // the wrap edge is 23. Cut after edge 21, the read never reaches the wrap, so CRNR stays 0, but
+    // it has passed its busy test edge and its CS# rise ends the continuous read.
+    set_feature(FEATURE_CONFIG, 8'h01);
+    for (int page = 0; page < 4; page++) array_place(916*64 + page, SLOT_STREAM + 3 + page);
+    page_read(916*64, SLOT_STREAM + 3, "continuous read cut before its wrap");
+    host_clear();
+    request_bytes = '{OP_READ_CACHE, 8'h10, 8'hF4};
+    for (int index = 0; index < 20; index++) request_bytes.push_back(8'(random_word()));
+    cut_command(21, 10.0, 0);
+    #(T_STATUS);
+    expect_status(8'h40, 8'h00, "CRNR after a read cut two edges before its wrap");
+    wait_array_idle();
+    clk_wait(READY_AFTER_LAST_BEAT);
+    expect_command(0, 916*64 + 1, "prefetch dropped by the cut read");
+    read_cache(OP_READ_CACHE, 4344, 16, 1'b1);
+    compare_stream('{SLOT_STREAM + 3}, 4344, "read after the cut read ended the continuous read");
+    #(T_STATUS);
+    expect_status(8'h40, 8'h40, "CRNR at the wrap after the continuous read ended");
+    note("a read cut before its wrap leaves CRNR 0 and ends the continuous read; the next read misses at the wrap");
+
+    // 06h, 04h, 1Fh D0h and a 0Bh cut at its last address edge leave a continuous read running
+    page_read(916*64 + 2, SLOT_STREAM + 5, "continuous read with commands before its read");
+    wait_array_idle();
+    clk_wait(READY_AFTER_LAST_BEAT);
+    expect_command(0, 916*64 + 3, "prefetch before the commands");
+    spi_command(OP_WRITE_ENABLE);
+    spi_command(OP_WRITE_DISABLE);
+    set_mode(MODE_X8);
+    host_clear();
+    request_bytes = '{OP_READ_CACHE, 8'h00, 8'h00};
+    cut_command(3, 10.0, 0);
+    #(T_STATUS);
+    read_cache(OP_READ_CACHE, 4320, 64, 1'b1);
+    compare_stream('{SLOT_STREAM + 5, SLOT_STREAM + 6}, 4320, "wrap after 06h, 04h, 1Fh D0h and a cut 0Bh");
+    wait_array_idle();
+    clk_wait(READY_AFTER_LAST_BEAT);
+    if (log_op.size() > 0) expect_command(0, 916*64 + 4, "prefetch after the wrap");
+    expect_status(8'h40, 8'h00, "CRNR after a wrap to a ready page");
+    set_feature(FEATURE_CONFIG, 8'h00);
+    expect_no_command("continuous reads with cut reads and commands");
+    note("06h, 04h, 1Fh D0h and a 0Bh cut before its busy test edge keep a continuous read and its prefetch");
 
     // Back-to-back commands at the shortest CS# high time
     for (int mode = MODE_X1; mode <= MODE_X8; mode++) begin
