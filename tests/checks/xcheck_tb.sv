@@ -79,17 +79,22 @@ module xcheck_tb;
     end
   endtask
 
+  // The SCK-side output registers clear on a level. From a random start that level can already
+  // stand at time 0 and gives no edge, so those outputs are judged only once a CS# pulse has
+  // given one; from the unknown start they are judged at once.
+  bit host_cleared = 1'b1;
+
   // Outputs while rst_n is low, and while CS# is high
   task automatic check_core_reset();
     expect_value("arr_rd_ready", arr_rd_ready, 0, 1);
     expect_value("arr_wr_valid", arr_wr_valid, 0, 1);
     expect_value("arr_cmd_valid", arr_cmd_valid, 0, 1);
-    expect_value("host_dq_oe", host_dq_oe, 0, 8);
+    if (host_cleared) expect_value("host_dq_oe", host_dq_oe, 0, 8);
   endtask
 
   task automatic check_host_idle();
-    expect_value("host_dq_oe", host_dq_oe, 0, 8);
-    expect_value("host_dq_out", host_dq_out, 0, 8);
+    if (host_cleared) expect_value("host_dq_oe", host_dq_oe, 0, 8);
+    if (host_cleared) expect_value("host_dq_out", host_dq_out, 0, 8);
   endtask
 
   // Outputs while hrst_n is low
@@ -138,6 +143,7 @@ module xcheck_tb;
     // Both resets at power-up. They and CS# change at 1 ns, because an asynchronous reset in the
     // RTL acts on an edge, and a level held from time 0 gives none.
     phase = "power-up";
+    if ($test$plusargs("random_start")) host_cleared = 1'b0;
     #1;
     rst_n = 1'b0;
     hrst_n = 1'b0;
@@ -157,6 +163,13 @@ module xcheck_tb;
     @(posedge hclk);
     #2 hrst_n = 1'b1;
     phase = "after power-up";
+    if (!host_cleared) begin
+      host_cs_n = 1'b0;
+      #(CS_HIGH_MIN);
+      host_cs_n = 1'b1;
+      #(CS_HIGH_MIN);
+      host_cleared = 1'b1;
+    end
     watch(WATCH_CYCLES, 1'b0, 1'b0);
 
     // rst_n alone, between edges and near its minimum length
