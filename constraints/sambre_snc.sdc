@@ -55,6 +55,13 @@ if {$sdc_mode eq "shift"} {
     set_case_analysis 1 [get_ports test_mode]
 }
 
+# The tester holds both resets inactive while it shifts, and test mode takes the synchronizers
+# out of the reset paths, so no reset edge crosses between the domains in this mode.
+if {$sdc_mode eq "shift"} {
+    set_case_analysis 1 [get_ports rst_n]
+    set_case_analysis 1 [get_ports hrst_n]
+}
+
 # Layout leaves scan_en free, so that the shift paths get hold repair, and holds test_mode at its
 # mission value, which the sign-off modes hold it to as well.
 if {$sdc_mode eq "implement"} {
