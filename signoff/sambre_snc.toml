@@ -5,10 +5,11 @@ related_clocks = [["clk", "hclk"]]
 
 [vars]
 build = "build"
+stage = "final"
 
 [files]
 synth = "$build/synth/sambre_snc.v"
-def = "$build/layout/final.def"
+def = "$build/layout/$stage.def"
 gds = "$build/layout/final.gds"
 
 # MODES
@@ -46,3 +47,38 @@ reason = "scan flops are swapped in and stitched after the floorplan"
 
 [power]
 workload = "test=workload"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host.u_cmd_fifo.rd_gray", "u_host.u_cmd_fifo.wr_gray", "u_host.u_load_fifo.rd_gray", "u_host.u_load_fifo.wr_gray", "u_host.u_page_done.src_gray", "u_host.u_status.begin_toggle", "u_host.u_status.end_toggle", "u_host.u_status.held"]
+reason = "Gray pointers and counts change one bit per event; the status snapshot is framed by begin and end toggles and kept only when both agree"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.u_cmd_fifo.mem", "u_host.u_load_fifo.mem"]
+reason = "queue words are read only behind the synchronized write pointer, after they were written"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["u_core_reset.second_stage"]
+reason = "the synchronized core reset releases the SCK side only while CS# is high and SCK is idle, as the interface's reset rules require"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["host_cs_n"]
+to = ["u_host.u_cs_sync.stage1"]
+reason = "CS# reaches the core only through its three-flop synchronizer"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp"]
+reason = "the slave has no wait states and never answers ERROR, so HREADYOUT is 1 and HRESP is OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]"]
+reason = "NONSEQ and SEQ are served alike, so only HTRANS[1] matters; bits 30 to 27 of a table entry are reserved"
