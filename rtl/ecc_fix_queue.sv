@@ -21,6 +21,8 @@ module ecc_fix_queue (
   output logic [1:0]  fix_buffer,
   output logic [1:0]  fix_codeword,
   output logic [13:0] fix_bit,
+  output logic [10:0] fix_age,          // cycles since the solver took the syndromes
+  output logic        fix_last,         // last correction of the codeword
 
   output logic        done_valid,
   output logic [1:0]  done_buffer,
@@ -121,6 +123,8 @@ module ecc_fix_queue (
 
   assign verdict_take = verdict_valid && !draining;
   assign accept = fix_valid && fix_ready;
+  assign fix_age = drain_age;
+  assign fix_last = (drain_left == 5'd1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

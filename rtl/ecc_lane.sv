@@ -17,6 +17,8 @@ module ecc_lane (
   output logic [1:0]  fix_buffer,
   output logic [1:0]  fix_codeword,
   output logic [13:0] fix_bit,
+  output logic [10:0] fix_age,
+  output logic        fix_last,
 
   output logic        done_valid,
   output logic [1:0]  done_buffer,
@@ -133,6 +135,8 @@ module ecc_lane (
     .fix_buffer       (fix_buffer),
     .fix_codeword     (fix_codeword),
     .fix_bit          (fix_bit),
+    .fix_age          (fix_age),
+    .fix_last         (fix_last),
     .done_valid       (done_valid),
     .done_buffer      (done_buffer),
     .done_codeword    (done_codeword),

@@ -1,4 +1,4 @@
-// Lane corrections, taken round robin, applied as read-modify-write on the buffer's port 0.
+// Lane corrections, oldest codeword first, applied as read-modify-write on the buffer's port 0.
 module fix_arbiter #(
   parameter int LANES = 2
 ) (
@@ -12,6 +12,8 @@ module fix_arbiter #(
   input  logic [LANES-1:0][1:0]  fix_buffer,
   input  logic [LANES-1:0][1:0]  fix_codeword,
   input  logic [LANES-1:0][13:0] fix_bit,
+  input  logic [LANES-1:0][10:0] fix_age,
+  input  logic [LANES-1:0]       fix_last,
 
   // BUFFER PORT REQUEST
   output logic                   port_valid,
@@ -23,27 +25,44 @@ module fix_arbiter #(
 
   // STATUS
   output logic [2:0]             idle,             // no correction queued or in flight, per buffer
-  output logic [LANES-1:0]       lane_idle         // every correction of the lane written
+  output logic [LANES-1:0]       lane_written      // last correction of a codeword written, per lane
 );
 
   localparam int DEPTH = 16;
   localparam int POINTER_BITS = 4;
-  localparam int ENTRY_BITS = 20;
+  localparam int ENTRY_BITS = 21;
 
-  // ROUND ROBIN
-  logic [1:0]  first_lane;
+  // OLDEST FIRST
+  // The lane whose codeword took its syndromes earliest wins, the lower lane
+  // on a tie. When both lanes hand over at once, the older codeword is the one
+  // nearer its time limit, so it must not wait behind the younger one.
   logic        winner_found;
   logic [1:0]  winner;
+  logic [10:0] winner_age;
+  logic [1:0]  winner_buffer;
+  logic [1:0]  winner_codeword;
+  logic [13:0] winner_bit;
+  logic        winner_last;
   logic        queue_full;
   logic        queue_push;
 
   always_comb begin
     winner_found = 1'b0;
-    winner = first_lane;
-    for (int offset = 0; offset < LANES; offset++) begin
-      if (!winner_found && fix_valid[(int'(first_lane) + offset) % LANES]) begin
+    winner = '0;
+    winner_age = '0;
+    winner_buffer = '0;
+    winner_codeword = '0;
+    winner_bit = '0;
+    winner_last = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (fix_valid[lane] && (!winner_found || fix_age[lane] > winner_age)) begin
         winner_found = 1'b1;
-        winner = 2'((int'(first_lane) + offset) % LANES);
+        winner = 2'(lane);
+        winner_age = fix_age[lane];
+        winner_buffer = fix_buffer[lane];
+        winner_codeword = fix_codeword[lane];
+        winner_bit = fix_bit[lane];
+        winner_last = fix_last[lane];
       end
     end
   end
@@ -55,14 +74,6 @@ module fix_arbiter #(
   end
 
   assign queue_push = ~queue_full & winner_found;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      first_lane <= '0;
-    end else if (queue_push) begin
-      first_lane <= (winner == 2'(LANES - 1)) ? 2'd0 : winner + 2'd1;
-    end
-  end
 
   // CORRECTION QUEUE
   // Sixteen entries keep fix_ready high while a lane hands over a whole
@@ -101,7 +112,7 @@ module fix_arbiter #(
   );
 
   always_ff @(posedge queue_clk) begin
-    queue_entry[queue_tail] <= {winner, fix_buffer[winner], fix_codeword[winner], fix_bit[winner]};
+    queue_entry[queue_tail] <= {winner_last, winner, winner_buffer, winner_codeword, winner_bit};
   end
 
   assign head = queue_entry[queue_head];
@@ -109,6 +120,7 @@ module fix_arbiter #(
   // POSITION TO BUFFER WORD
   // Stream bit p of codeword i is byte p/8 of the codeword, bit 7 - p%8. Word
   // p/32 of the codeword is data below 256, metadata at 256 and parity above.
+  logic        head_last;
   logic [1:0]  head_lane;
   logic [1:0]  head_buffer;
   logic [1:0]  head_codeword;
@@ -117,6 +129,7 @@ module fix_arbiter #(
   logic [10:0] head_addr;
   logic [4:0]  head_bit;
 
+  assign head_last = head[20];
   assign head_lane = head[19:18];
   assign head_buffer = head[17:16];
   assign head_codeword = head[15:14];
@@ -140,21 +153,25 @@ module fix_arbiter #(
   // the next. Reads go out every other cycle at most, in the cycles that no
   // write needs, so one correction completes every two cycles.
   logic        read_valid;
+  logic        read_last;
   logic [1:0]  read_lane;
   logic [1:0]  read_buffer;
   logic [10:0] read_addr;
   logic [4:0]  read_bit;
   logic        wait_valid;
+  logic        wait_last;
   logic [1:0]  wait_lane;
   logic [1:0]  wait_buffer;
   logic [10:0] wait_addr;
   logic [4:0]  wait_bit;
   logic        modify_valid;
+  logic        modify_last;
   logic [1:0]  modify_lane;
   logic [1:0]  modify_buffer;
   logic [10:0] modify_addr;
   logic [4:0]  modify_bit;
   logic        write_valid;
+  logic        write_last;
   logic [1:0]  write_lane;
   logic [1:0]  write_buffer;
   logic [10:0] write_addr;
@@ -178,15 +195,18 @@ module fix_arbiter #(
 
   always_ff @(posedge clk) begin
     if (queue_pop) begin
+      read_last <= head_last;
       read_lane <= head_lane;
       read_buffer <= head_buffer;
       read_addr <= head_addr;
       read_bit <= head_bit;
     end
+    wait_last <= read_last;
     wait_lane <= read_lane;
     wait_buffer <= read_buffer;
     wait_addr <= read_addr;
     wait_bit <= read_bit;
+    modify_last <= wait_last;
     modify_lane <= wait_lane;
     modify_buffer <= wait_buffer;
     modify_addr <= wait_addr;
@@ -219,6 +239,7 @@ module fix_arbiter #(
 
   always_ff @(posedge clk) begin
     if (modify_valid) begin
+      write_last <= modify_last;
       write_lane <= modify_lane;
       write_buffer <= modify_buffer;
       write_addr <= modify_addr;
@@ -233,36 +254,26 @@ module fix_arbiter #(
   assign port_addr = write_valid ? write_addr : read_addr;
   assign port_data = write_data;
 
-  // PENDING PER BUFFER AND PER LANE
-  // The counts take a push one cycle late, which keeps the round robin out of
+  // PENDING PER BUFFER
+  // The counts take a push one cycle late, which keeps the arbitration out of
   // their paths. A correction is written at least four cycles after its push,
   // and a lane reports done only after its last push, so idle is never early.
-  logic                  pushed;
-  logic [1:0]            pushed_lane;
-  logic [1:0]            pushed_buffer;
-  logic [2:0][4:0]       pending;
-  logic [LANES-1:0][4:0] outstanding;
+  logic            pushed;
+  logic [1:0]      pushed_buffer;
+  logic [2:0][4:0] pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pushed <= 1'b0;
-      pushed_lane <= '0;
       pushed_buffer <= '0;
       pending <= '0;
-      outstanding <= '0;
     end else begin
       pushed <= queue_push;
-      pushed_lane <= winner;
-      pushed_buffer <= fix_buffer[winner];
+      pushed_buffer <= winner_buffer;
       for (int buffer = 0; buffer < 3; buffer++) begin
         pending[buffer] <= pending[buffer]
           + 5'(pushed && pushed_buffer == 2'(buffer))
           - 5'(write_valid && write_buffer == 2'(buffer));
-      end
-      for (int lane = 0; lane < LANES; lane++) begin
-        outstanding[lane] <= outstanding[lane]
-          + 5'(pushed && pushed_lane == 2'(lane))
-          - 5'(write_valid && write_lane == 2'(lane));
       end
     end
   end
@@ -271,8 +282,19 @@ module fix_arbiter #(
     for (int buffer = 0; buffer < 3; buffer++) begin
       idle[buffer] = (pending[buffer] == 5'd0);
     end
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_idle[lane] = (outstanding[lane] == 5'd0);
+  end
+
+  // CODEWORD WRITTEN
+  // A lane's corrections pass the queue in order, so the write of the entry
+  // marked last ends its codeword even when the lane's next codeword has
+  // already queued corrections behind it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_written <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_written[lane] <= write_valid & write_last & (write_lane == 2'(lane));
+      end
     end
   end
 

@@ -57,6 +57,7 @@ module host_read_path (
   logic       fetch;
   logic       select_edge;
   logic       sram_launch;
+  logic       miss_select;       // miss fetched for the coming wrap edge
 
   always_comb begin
     case (io_mode)
@@ -145,6 +146,7 @@ module host_read_path (
       fill_byte <= 1'b0;
       csb <= 3'b111;
       page_switch <= 1'b0;
+      miss_select <= 1'b0;
       crnr_set <= 1'b0;
       select <= '0;
       fill <= '0;
@@ -164,7 +166,10 @@ module host_read_path (
       sram_launch <= select_edge;
 
       page_switch <= fetch && switch_next;
-      crnr_set <= fetch && miss_next;
+      // CRNR follows the missed byte to its launch, so that a command cut
+      // before the wrap edge leaves it clear.
+      miss_select <= fetch && miss_next;
+      crnr_set <= miss_select;
       if (fetch) begin
         column <= column_next;
         buffer <= buffer_next;

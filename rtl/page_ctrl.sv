@@ -71,7 +71,7 @@ module page_ctrl #(
   input  logic [LANES-1:0]       lane_done_fail,
   input  logic [LANES-1:0][10:0] lane_done_cycles,
   input  logic [2:0]             fix_idle,
-  input  logic [LANES-1:0]       lane_idle,
+  input  logic [LANES-1:0]       lane_written,
 
   // PROGRAM STREAM
   output logic                   program_start,
@@ -349,42 +349,73 @@ module page_ctrl #(
   assign record_word = {24'd0, any_fail, 2'b00, largest};
 
   // LANE CYCLES
-  // A lane reports its time up to the hand-over of its last correction. The
-  // count goes on until fix_arbiter has written every correction of that
-  // lane, so the figure runs to the last write.
+  // A codeword without corrections, or uncorrectable, has its final time in
+  // its result. One with corrections goes on counting until fix_arbiter
+  // reports its last correction written. The lane's next codeword can hand
+  // over its own corrections before that, so it waits in a second counter.
+  logic [LANES-1:0]       result_final;
+  logic [LANES-1:0]       result_settle;
   logic [LANES-1:0]       settle_active;
   logic [LANES-1:0][10:0] settle_cycles;
+  logic [LANES-1:0]       behind_active;
+  logic [LANES-1:0][10:0] behind_cycles;
   logic [10:0]            cycles_seen;
+
+  function automatic logic [10:0] cycles_step(input logic [10:0] cycles);
+    return (cycles == 11'h7FF) ? cycles : cycles + 11'd1;
+  endfunction
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      result_final[lane] = lane_done_valid[lane] & (lane_done_fail[lane] | (lane_done_count[lane] == 5'd0));
+      result_settle[lane] = lane_done_valid[lane] & ~result_final[lane];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       settle_active <= '0;
       settle_cycles <= '0;
+      behind_active <= '0;
+      behind_cycles <= '0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
-        if (lane_done_valid[lane]) begin
-          settle_active[lane] <= 1'b1;
-          settle_cycles[lane] <= lane_done_cycles[lane];
-        end else if (settle_active[lane] && lane_idle[lane]) begin
-          settle_active[lane] <= 1'b0;
-        end else if (settle_active[lane] && settle_cycles[lane] != 11'h7FF) begin
-          settle_cycles[lane] <= settle_cycles[lane] + 11'd1;
+        if (!settle_active[lane] || lane_written[lane]) begin
+          settle_active[lane] <= behind_active[lane] | result_settle[lane];
+          settle_cycles[lane] <= behind_active[lane] ? cycles_step(behind_cycles[lane]) : lane_done_cycles[lane];
+        end else begin
+          settle_cycles[lane] <= cycles_step(settle_cycles[lane]);
+        end
+        if (behind_active[lane] && !lane_written[lane]) begin
+          behind_cycles[lane] <= cycles_step(behind_cycles[lane]);
+        end else begin
+          behind_active[lane] <= result_settle[lane] & (behind_active[lane] | (settle_active[lane] & ~lane_written[lane]));
+          behind_cycles[lane] <= lane_done_cycles[lane];
         end
       end
     end
   end
 
-  // Each lane's finished figure is registered, then the largest of them, then
-  // the running maximum, so that no step holds more than two comparisons.
+  // Each lane's finished figures are registered, then the largest of them,
+  // then the running maximum, so that no step holds more than two comparisons.
   logic [LANES-1:0][10:0] cycles_done;
+  logic [LANES-1:0][10:0] settle_done;
+  logic [LANES-1:0][10:0] result_done;
   logic [10:0]            cycles_new;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      settle_done[lane] = (settle_active[lane] && lane_written[lane]) ? settle_cycles[lane] : 11'd0;
+      result_done[lane] = result_final[lane] ? lane_done_cycles[lane] : 11'd0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cycles_done <= '0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
-        cycles_done[lane] <= (settle_active[lane] && lane_idle[lane]) ? settle_cycles[lane] : 11'd0;
+        cycles_done[lane] <= (settle_done[lane] > result_done[lane]) ? settle_done[lane] : result_done[lane];
       end
     end
   end
@@ -666,6 +697,16 @@ module page_ctrl #(
   end
 
   // PAGE READER
+  logic reader_fixed;
+
+  always_comb begin
+    case (reader_buffer)
+      2'd0:    reader_fixed = fix_idle[0];
+      2'd1:    reader_fixed = fix_idle[1];
+      default: reader_fixed = fix_idle[2];
+    endcase
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reader_state <= READER_IDLE;
@@ -693,7 +734,7 @@ module page_ctrl #(
             end
           end
           READER_LOAD: begin
-            if (fill_seen && sectors_done == 3'd4 && fix_idle[reader_buffer]) begin
+            if (fill_seen && sectors_done == 3'd4 && reader_fixed) begin
               reader_state <= READER_SECTORS;
             end
           end

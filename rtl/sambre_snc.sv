@@ -149,6 +149,8 @@ module sambre_snc #(
   logic [LANES-1:0][1:0]  fix_buffer;
   logic [LANES-1:0][1:0]  fix_codeword;
   logic [LANES-1:0][13:0] fix_bit;
+  logic [LANES-1:0][10:0] fix_age;
+  logic [LANES-1:0]       fix_last;
   logic [LANES-1:0]       lane_done_valid;
   logic [LANES-1:0][1:0]  lane_done_buffer;
   logic [LANES-1:0][1:0]  lane_done_codeword;
@@ -161,7 +163,7 @@ module sambre_snc #(
   logic [10:0]            fix_port_addr;
   logic [31:0]            fix_port_data;
   logic [2:0]             fix_idle;
-  logic [LANES-1:0]       lane_idle;
+  logic [LANES-1:0]       lane_written;
   logic [2:0][31:0]       port_read_data;
   logic                   program_start;
   logic [1:0]             program_buffer;
@@ -285,7 +287,7 @@ module sambre_snc #(
     .lane_done_fail     (lane_done_fail),
     .lane_done_cycles   (lane_done_cycles),
     .fix_idle           (fix_idle),
-    .lane_idle          (lane_idle),
+    .lane_written       (lane_written),
     .program_start      (program_start),
     .program_buffer     (program_buffer),
     .program_done       (program_done)
@@ -335,6 +337,8 @@ module sambre_snc #(
       .fix_buffer    (fix_buffer[lane]),
       .fix_codeword  (fix_codeword[lane]),
       .fix_bit       (fix_bit[lane]),
+      .fix_age       (fix_age[lane]),
+      .fix_last      (fix_last[lane]),
       .done_valid    (lane_done_valid[lane]),
       .done_buffer   (lane_done_buffer[lane]),
       .done_codeword (lane_done_codeword[lane]),
@@ -355,6 +359,8 @@ module sambre_snc #(
     .fix_buffer   (fix_buffer),
     .fix_codeword (fix_codeword),
     .fix_bit      (fix_bit),
+    .fix_age      (fix_age),
+    .fix_last     (fix_last),
     .port_valid   (fix_port_valid),
     .port_write   (fix_port_write),
     .port_buffer  (fix_port_buffer),
@@ -362,7 +368,7 @@ module sambre_snc #(
     .port_data    (fix_port_data),
     .read_data    (port_read_data),
     .idle         (fix_idle),
-    .lane_idle    (lane_idle)
+    .lane_written (lane_written)
   );
 
   // PROGRAM STREAM

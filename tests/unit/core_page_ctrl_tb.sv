@@ -115,6 +115,8 @@ module core_page_ctrl_tb #(
   logic [LANES-1:0][1:0]  fix_buffer;
   logic [LANES-1:0][1:0]  fix_codeword;
   logic [LANES-1:0][13:0] fix_bit;
+  logic [LANES-1:0][10:0] fix_age;
+  logic [LANES-1:0]       fix_last;
   logic [LANES-1:0]       lane_done_valid;
   logic [LANES-1:0][1:0]  lane_done_buffer;
   logic [LANES-1:0][1:0]  lane_done_codeword;
@@ -127,7 +129,7 @@ module core_page_ctrl_tb #(
   logic [10:0]            fix_port_addr;
   logic [31:0]            fix_port_data;
   logic [2:0]             fix_idle;
-  logic [LANES-1:0]       lane_idle;
+  logic [LANES-1:0]       lane_written;
   logic [2:0][31:0]       port_read_data;
   logic                   program_start;
   logic [1:0]             program_buffer;
@@ -214,7 +216,7 @@ module core_page_ctrl_tb #(
     .lane_done_fail     (lane_done_fail),
     .lane_done_cycles   (lane_done_cycles),
     .fix_idle           (fix_idle),
-    .lane_idle          (lane_idle),
+    .lane_written       (lane_written),
     .program_start      (program_start),
     .program_buffer     (program_buffer),
     .program_done       (program_done)
@@ -263,6 +265,8 @@ module core_page_ctrl_tb #(
       .fix_buffer    (fix_buffer[lane]),
       .fix_codeword  (fix_codeword[lane]),
       .fix_bit       (fix_bit[lane]),
+      .fix_age       (fix_age[lane]),
+      .fix_last      (fix_last[lane]),
       .done_valid    (lane_done_valid[lane]),
       .done_buffer   (lane_done_buffer[lane]),
       .done_codeword (lane_done_codeword[lane]),
@@ -283,6 +287,8 @@ module core_page_ctrl_tb #(
     .fix_buffer   (fix_buffer),
     .fix_codeword (fix_codeword),
     .fix_bit      (fix_bit),
+    .fix_age      (fix_age),
+    .fix_last     (fix_last),
     .port_valid   (fix_port_valid),
     .port_write   (fix_port_write),
     .port_buffer  (fix_port_buffer),
@@ -290,7 +296,7 @@ module core_page_ctrl_tb #(
     .port_data    (fix_port_data),
     .read_data    (port_read_data),
     .idle         (fix_idle),
-    .lane_idle    (lane_idle)
+    .lane_written (lane_written)
   );
 
   program_path u_program (

@@ -87,6 +87,8 @@ module core_page_read_tb;
   logic [LANES-1:0][1:0]  fix_buffer;
   logic [LANES-1:0][1:0]  fix_codeword;
   logic [LANES-1:0][13:0] fix_bit;
+  logic [LANES-1:0][10:0] fix_age;
+  logic [LANES-1:0]       fix_last;
   logic                   port_valid;
   logic                   port_write;
   logic [1:0]             port_buffer;
@@ -94,7 +96,7 @@ module core_page_read_tb;
   logic [31:0]            port_data;
   logic [2:0][31:0]       read_data;
   logic [2:0]             fix_idle;
-  logic [LANES-1:0]       lane_idle;
+  logic [LANES-1:0]       lane_written;
   logic [2:0][1:0]        role;
   logic [2:0]             clearing;
   logic [2:0]             clean;
@@ -136,6 +138,8 @@ module core_page_read_tb;
     .fix_buffer   (fix_buffer),
     .fix_codeword (fix_codeword),
     .fix_bit      (fix_bit),
+    .fix_age      (fix_age),
+    .fix_last     (fix_last),
     .port_valid   (port_valid),
     .port_write   (port_write),
     .port_buffer  (port_buffer),
@@ -143,7 +147,7 @@ module core_page_read_tb;
     .port_data    (port_data),
     .read_data    (read_data),
     .idle         (fix_idle),
-    .lane_idle    (lane_idle)
+    .lane_written (lane_written)
   );
 
   // Port 1 is driven by the bench to read the buffers back.
@@ -305,7 +309,10 @@ module core_page_read_tb;
   int          lane_job_next [LANES];
   int          lane_wait [LANES];
   int          lane_fix_index [LANES];
+  int          lane_age [LANES];
   int          codewords_done;
+  int          written_seen;
+  int          written_expected;
   logic [1:0]  loading_buffer;
 
   always @(posedge clk) begin
@@ -354,11 +361,16 @@ module core_page_read_tb;
       if (fix_valid[lane] && fix_ready[lane]) begin
         lane_fix_index[lane]++;
       end
+      if (lane_written[lane]) begin
+        written_seen++;
+      end
+      lane_age[lane]++;
       if (lane_job_next[lane] < lane_job_count[lane]) begin
         automatic int codeword = lane_job[lane][lane_job_next[lane]];
         if (lane_wait[lane] < 0) begin
           lane_wait[lane] = 40 + $urandom % 160;
           lane_fix_index[lane] = 0;
+          lane_age[lane] = 0;
         end
         if (lane_wait[lane] > 0) begin
           lane_wait[lane]--;
@@ -373,6 +385,8 @@ module core_page_read_tb;
           fix_buffer[lane] <= loading_buffer;
           fix_codeword[lane] <= 2'(codeword);
           fix_bit[lane] <= 14'(fix_list[codeword][lane_fix_index[lane]]);
+          fix_age[lane] <= 11'(lane_age[lane]);
+          fix_last[lane] <= (lane_fix_index[lane] == fix_total[codeword] - 1);
         end
       end else begin
         fix_valid[lane] <= 1'b0;
@@ -444,6 +458,9 @@ module core_page_read_tb;
     fill_start_buffer = 2'd0;
     streaming = 1'b0;
     fix_valid = '0;
+    fix_age = '0;
+    fix_last = '0;
+    written_seen = 0;
     for (int lane = 0; lane < LANES; lane++) begin
       lane_job_count[lane] = 0;
       lane_job_next[lane] = 0;
@@ -503,6 +520,18 @@ module core_page_read_tb;
       @(negedge clk);
       streaming = 1'b0;
       repeat (4) @(negedge clk);
+      written_expected = 0;
+      for (int codeword = 0; codeword < 4; codeword++) begin
+        if (!ecc_words[0][8 * codeword + 7] && fix_total[codeword] != 0) begin
+          written_expected++;
+        end
+      end
+      checks++;
+      if (written_seen != written_expected) begin
+        $display("FAIL %s: %0d codewords reported written, %0d had corrections", name, written_seen, written_expected);
+        errors++;
+      end
+      written_seen = 0;
       if (beats_taken != PAGE_BEATS) begin
         $display("FAIL %s: the array moved %0d beats", name, beats_taken);
         errors++;

@@ -45,6 +45,8 @@ module ecc_lane_tb;
   logic [1:0]  fix_buffer;
   logic [1:0]  fix_codeword;
   logic [13:0] fix_bit;
+  logic [10:0] fix_age;
+  logic        fix_last;
   logic        done_valid;
   logic [1:0]  done_buffer;
   logic [1:0]  done_codeword;
@@ -68,6 +70,8 @@ module ecc_lane_tb;
     .fix_buffer    (fix_buffer),
     .fix_codeword  (fix_codeword),
     .fix_bit       (fix_bit),
+    .fix_age       (fix_age),
+    .fix_last      (fix_last),
     .done_valid    (done_valid),
     .done_buffer   (done_buffer),
     .done_codeword (done_codeword),
@@ -254,6 +258,19 @@ module ecc_lane_tb;
         end else if (fixes_seen >= SLOTS - 1 || int'(fix_bit) != expected_word(current, 1 + fixes_seen)) begin
           $display("FAIL ecc_lane: codeword %0d (case %0d) fix %0d at position %0d, expected %0d",
                    number, current, fixes_seen, fix_bit, expected_word(current, 1 + fixes_seen));
+          errors = errors + 1;
+        end
+        // The age is counted like done_cycles below.
+        expected_count = expected_word(current, 0) & 32'h1F;
+        measured = (take_cycles.size() > 0) ? cycle - 1 - take_cycles[0] : -1;
+        if (fix_last != (fixes_seen == expected_count - 1)) begin
+          $display("FAIL ecc_lane: codeword %0d fix %0d of %0d marked last %0d", number, fixes_seen,
+                   expected_count, fix_last);
+          errors = errors + 1;
+        end
+        if (measured < 0 || int'(fix_age) != ((measured > 2047) ? 2047 : measured)) begin
+          $display("FAIL ecc_lane: codeword %0d fix %0d at age %0d, measured %0d", number, fixes_seen,
+                   fix_age, measured);
           errors = errors + 1;
         end
         fixes_seen <= fixes_seen + 1;
