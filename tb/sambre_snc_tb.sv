@@ -28,7 +28,9 @@ module sambre_snc_tb;
   localparam int SLOT_LANE_EVEN = 21;             // page_clean with flips built by the bench
   localparam int SLOT_LANE_ODD = 22;
   localparam int SLOT_LANE_BOTH = 23;
-  localparam int SLOTS = 24;
+  localparam int SLOT_LANE_LATE = 24;
+  localparam int SLOT_LANE_ALL = 25;
+  localparam int SLOTS = 26;
 
   localparam int PROGRAM_RANDOM = 0;
   localparam int PROGRAM_ZEROS = 1;
@@ -254,6 +256,8 @@ module sambre_snc_tb;
       SLOT_LANE_EVEN:     return "lane_even";
       SLOT_LANE_ODD:      return "lane_odd";
       SLOT_LANE_BOTH:     return "lane_both";
+      SLOT_LANE_LATE:     return "lane_late";
+      SLOT_LANE_ALL:      return "lane_all";
       default:            return $sformatf("stream_%0d", slot - SLOT_STREAM);
     endcase
   endfunction
@@ -1611,7 +1615,9 @@ module sambre_snc_tb;
 
     // Both lanes hand over 16 corrections at once
     // The last root of codeword 0 is 4,224 positions (528 search cycles) after that of codeword 1,
-    // which ends 528 beats later, so both verdicts come in the same cycles.
+    // which ends 528 beats later, so both verdicts come in the same cycles. The search starts at
+    // the shortened code's first position (p = 0) and tests 8 positions a cycle, so the root at
+    // p = 7012 cannot be corrected before 7012 / 8 + 1 = 877 cycles of lane time.
     copy_slot(SLOT_LANE_BOTH, SLOT_PAGE_CLEAN);
     for (int index = 0; index < 16; index++) begin
       flip_stream_bit(SLOT_LANE_BOTH, 0, 7 + 467*index);
@@ -1628,7 +1634,41 @@ module sambre_snc_tb;
     compare_read(SLOT_LANE_BOTH, RECORD_COLUMN, "lane_both record");
     ahb_read(REG_LANE_CYCLES, register);
     check(register[10:0] <= LANE_CYCLE_LIMIT, $sformatf("lane time %0d with both lanes correcting at once", register[10:0]));
+    check(register[10:0] >= 7012 / 8 + 1, $sformatf("lane time %0d, below the 877 cycles codeword 0 needs to reach p = 7012", register[10:0]));
     note($sformatf("16 flips in codewords 0 and 1 with verdicts together: corrected, lane time %0d", register[10:0]));
+
+    // The same hand-over at the ends of the codewords
+    // Codeword 0 has a flip in its last bit (p = 8447), which the search reaches after
+    // 8,448 / 8 = 1,056 cycles, so LANE_CYCLES, the largest lane time over the codewords, must
+    // never read less. The second page also flips p = 8440 in codewords 2 and 3, so both lanes
+    // search to the end of their second codeword as well.
+    copy_slot(SLOT_LANE_LATE, SLOT_PAGE_CLEAN);
+    for (int index = 0; index < 16; index++) begin
+      flip_stream_bit(SLOT_LANE_LATE, 0, 8447 - 467*index);
+      flip_stream_bit(SLOT_LANE_LATE, 1, 4223 - 185*index);
+    end
+    set_sectors(SLOT_LANE_LATE, 32'h0000_1010, 14);
+    copy_slot(SLOT_LANE_ALL, SLOT_LANE_LATE);
+    flip_stream_bit(SLOT_LANE_ALL, 2, 8440);
+    flip_stream_bit(SLOT_LANE_ALL, 3, 8440);
+    set_sectors(SLOT_LANE_ALL, 32'h0101_1010, 14);
+    cases = '{SLOT_LANE_LATE, SLOT_LANE_ALL};
+    foreach (cases[index]) begin
+      ahb_write(REG_LANE_CYCLES, 32'h0);
+      page_read(row + 33 + index, cases[index], slot_name(cases[index]));
+      expect_status(8'h31, 8'h30, {slot_name(cases[index]), " ECCS"});
+      ahb_expect(REG_ECC_SECTORS, slot_sectors(cases[index]), {slot_name(cases[index]), " ECC_SECTORS"});
+      check_page(cases[index], slot_name(cases[index]));
+      ahb_read(REG_LANE_CYCLES, register);
+      lane_time[index] = register[10:0];
+      $display("FIGURE lane_cycles %0d", register[10:0]);
+      check(register[10:0] >= 8448 / 8,
+            $sformatf("%s: lane time %0d, below the 1,056 cycles codeword 0 needs to reach p = 8447", slot_name(cases[index]), register[10:0]));
+      check(register[10:0] <= LANE_CYCLE_LIMIT,
+            $sformatf("%s: lane time %0d with both lanes handing over 16 corrections at once", slot_name(cases[index]), register[10:0]));
+    end
+    note($sformatf("16 flips ending at p = 8447 and 4223, then with p = 8440 in codewords 2 and 3: lane time %0d and %0d",
+                   lane_time[0], lane_time[1]));
   endtask
 
   // RUN: ERASED
@@ -2479,6 +2519,8 @@ module sambre_snc_tb;
   task automatic run_crossings();
     logic [7:0] value;
     int row;
+    int cut_modes [$];
+    int cut_edges [$];
     power_up();
     set_mode(MODE_X8);
     log_clear();
@@ -2659,27 +2701,40 @@ module sambre_snc_tb;
     expect_no_command("FFh in a continuous read");
     note("FFh ends a continuous read: the ready prefetch is dropped and the next wrap misses");
 
-    // Read From Cache cut two edges before its wrap
+    // Read From Cache cut before its wrap
     // From column 4340 in x8 the first byte is launched on edge 11, so column 4351 on edge 22 and
-    // the wrap edge is 23. Cut after edge 21, the read never reaches the wrap, so CRNR stays 0, but
-    // it has passed its busy test edge and its CS# rise ends the continuous read.
+    // the wrap edge is 23. In x1 the first bit goes out on edge 32, column 4351 on edges 120 to 127
+    // and the wrap edge is 128. A read cut on an earlier edge never reaches the wrap, so CRNR stays
+    // 0, but it has passed its busy test edge and its CS# rise ends the continuous read.
     set_feature(FEATURE_CONFIG, 8'h01);
     for (int page = 0; page < 4; page++) array_place(916*64 + page, SLOT_STREAM + 3 + page);
-    page_read(916*64, SLOT_STREAM + 3, "continuous read cut before its wrap");
-    host_clear();
-    request_bytes = '{OP_READ_CACHE, 8'h10, 8'hF4};
-    for (int index = 0; index < 20; index++) request_bytes.push_back(8'(random_word()));
-    cut_command(21, 10.0, 0);
-    #(T_STATUS);
-    expect_status(8'h40, 8'h00, "CRNR after a read cut two edges before its wrap");
-    wait_array_idle();
-    clk_wait(READY_AFTER_LAST_BEAT);
-    expect_command(0, 916*64 + 1, "prefetch dropped by the cut read");
-    read_cache(OP_READ_CACHE, 4344, 16, 1'b1);
-    compare_stream('{SLOT_STREAM + 3}, 4344, "read after the cut read ended the continuous read");
-    #(T_STATUS);
-    expect_status(8'h40, 8'h40, "CRNR at the wrap after the continuous read ended");
-    note("a read cut before its wrap leaves CRNR 0 and ends the continuous read; the next read misses at the wrap");
+    for (int block = 917; block <= 918; block++) begin
+      array_place(block*64, SLOT_STREAM + 3);
+      array_place(block*64 + 1, SLOT_STREAM + 4);
+    end
+    cut_modes = '{MODE_X8, MODE_X8, MODE_X1};
+    cut_edges = '{21, 22, 127};
+    foreach (cut_edges[step]) begin
+      row = (916 + step)*64;
+      set_mode(cut_modes[step]);
+      page_read(row, SLOT_STREAM + 3, "continuous read cut before its wrap");
+      host_clear();
+      request_bytes = '{OP_READ_CACHE, 8'h10, 8'hF4};
+      for (int index = 0; index < 20; index++) request_bytes.push_back(8'(random_word()));
+      cut_command(cut_edges[step], 10.0, 0);
+      #(T_STATUS);
+      expect_status(8'h40, 8'h00, $sformatf("CRNR after an %s read cut after edge %0d, before its wrap edge",
+                                            mode_name(cut_modes[step]), cut_edges[step]));
+      wait_array_idle();
+      clk_wait(READY_AFTER_LAST_BEAT);
+      expect_command(0, row + 1, "prefetch dropped by the cut read");
+      read_cache(OP_READ_CACHE, 4344, 16, 1'b1);
+      compare_stream('{SLOT_STREAM + 3}, 4344, "read after the cut read ended the continuous read");
+      #(T_STATUS);
+      expect_status(8'h40, 8'h40, "CRNR at the wrap after the continuous read ended");
+    end
+    set_mode(MODE_X8);
+    note("x8 and x1 reads cut one or two edges before their wrap leave CRNR 0 and end the continuous read; the next read misses");
 
     // 06h, 04h, 1Fh D0h and a 0Bh cut at its last address edge leave a continuous read running
     page_read(916*64 + 2, SLOT_STREAM + 5, "continuous read with commands before its read");
