@@ -799,10 +799,12 @@ Throughput
      - at most 40
    * - Chien search, 8,448 positions at 8 a cycle
      - 1,056
-   * - Hand-off, start-up and last correction write
+   * - Hand-off of 16 corrections and start-up
      - at most 16
+   * - Last correction written, 16 read-modify-writes at one every 2 cycles
+     - at most 36
    * - Lane time per codeword (limit 1,150)
-     - at most 1,112
+     - at most 1,148
    * - Host streaming one page, x8 at 50 MHz (4,352 x 20 ns)
      - 8,704
 
@@ -810,6 +812,14 @@ The lane time runs from the solver taking the syndromes to the last correction w
 or to the uncorrectable verdict, and includes any stall on the correction queue. The
 testbench prints it as ``FIGURE lane_cycles N`` and the sign-off limit holds the largest
 over all runs to 1,150.
+
+The lane hands over its last correction at most 1,112 cycles after taking the syndromes,
+and the one correction writer serves the lane whose codeword took its syndromes first. A
+lane alone is therefore done by about 1,131. The worst case is a younger codeword whose
+last root came early, so that its corrections are already queued ahead when the older
+codeword's verdict arrives: the queue is first in, first out, and the older codeword's
+last write slips by up to 17 cycles, to about 1,148. That leaves 2 cycles of margin; the
+bench's pages with both lanes handing over at once read 1,128 and 1,143.
 
 With LANES = 2 and the array sending a beat a cycle, codeword 1 ends at beat 1,056 and
 its lane is done by 1,060 + 1,150 = 2,210. Codeword 3 ends at beat 2,112 and is taken by
