@@ -33,3 +33,20 @@ have no reset (only the valid bits clear on ``hrst_n``), and ``TRIM_CONFIG[1]`` 
 Not exercised by the bench: a CS# rise exactly on the last SCK edge (zero-delay
 simulation orders the events arbitrarily; the project's CS# clear check covers the
 timing), metastability, SCK below 50 MHz, and the respin's behaviour.
+
+Mutants and probes
+------------------
+
+The first mutant run caught 22 of 30 mutants over all modules and 14 of 20 in control logic,
+so the bench gained checks for each survivor (every table entry through every byte lane, every
+spare bit through an erase, read-back right after each register write, a fill into buffer 2,
+two lanes handing over in the same cycles, continuous-read notices cut at their last edge). The
+next run caught 29 of 30 and 20 of 20, with lines at 100% and branches at 98.8%. The one
+survivor inverts a bit of the page-done counter's binary copy; the counter then runs 0, 1, 0, 1,
+which still changes one Gray bit per event, so no output can differ.
+
+Probes written while hardening the bench found three faults in the RTL, each now a bench check
+that failed before its fix: a lane time of 1,158 cycles when both lanes handed over 16
+corrections at once (the fix arbiter now serves the older codeword first; 1,128 after), a
+codeword's lane time lost from LANE_CYCLES (632 read for about 1,124; 1,128 after), and CRNR set
+one SCK edge before the wrap. With these checks the bench takes 20.6 s of runs under load.
