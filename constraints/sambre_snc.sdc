@@ -104,6 +104,13 @@ if {$sdc_mode eq "shift"} {
     set ahb_budget 8.0
 }
 
+# Before the tree exists the layout gives SCK the insertion that the first tree measured at the
+# slow corner. The host delays count from the SCK pin, so they leave that latency out.
+if {$sdc_mode eq "implement" && !([info exists ::clock_tree_built] && $::clock_tree_built)} {
+    set_clock_latency 2.0 [get_clocks sck]
+    lappend host_clock -network_latency_included
+}
+
 # Host, against the SCK pin
 set_input_delay {*}$host_clock -max $host_budget $host_inputs
 set_input_delay {*}$host_clock -min 0.0 $host_inputs
