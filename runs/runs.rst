@@ -3,7 +3,8 @@ Runs
 
 One line a run that decided something. Timing is at ss_100C_1v60 for setup and ff_n40C_1v95
 for hold, in ns; overflow is global-route tracks over capacity; DRC is the router's count;
-area is cells and macros in um2. A dash means the run did not reach that figure.
+area is cells and macros in um2. A dash means the run did not reach that figure. The last
+column gives the title of the run's record in this folder.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +24,7 @@ area is cells and macros in um2. A dash means the run did not reach that figure.
      - -
      - -
      - 70,534 cells
-     - ``synth-first-count.rst``
+     - First synthesis and the choice of LANES
    * - bench
      - RTL simulation
      - -
@@ -31,15 +32,31 @@ area is cells and macros in um2. A dash means the run did not reach that figure.
      - -
      - -
      - -
-     - ``bench.rst``
-   * - first placement
+     - Bench run
+   * - first placement (plan's floorplan)
      - placement
      - clk -0.099 / -0.099, hclk +2.469, sck +3.156 (ideal clocks)
      - -
      - -
      - -
      - 83,596 instances
-     - ``placed-first.rst``
+     - Placed design
+   * - current flow
+     - placement
+     - clk +1.380, hclk +3.220, sck +0.604, recovery +1.188
+     - -
+     - -
+     - -
+     - 73,421 cells; 109,915 components
+     - Placed design
+   * - first whole sign-off run (on routing run 27)
+     - sign-off
+     - -8.163 (CS# crossing), -13.434 (shift, rst_n)
+     - +0.134
+     - -
+     - 0, DRC and LVS pass
+     - 809,787 um2 of cells, 71.7%
+     - First whole sign-off run
    * - routing run 0 (plan's floorplan)
      - global route
      - -4.46 / -373 (after tree, before repair)
@@ -47,7 +64,7 @@ area is cells and macros in um2. A dash means the run did not reach that figure.
      - 120,510
      - -
      - -
-     - ``routing-first.rst``
+     - First routing
    * - routing run 27
      - GDS
      - clk +0.055, hclk +1.421, sck +0.017; rst_n paths -0.464 / -49.9
@@ -55,7 +72,7 @@ area is cells and macros in um2. A dash means the run did not reach that figure.
      - 6,790
      - 0
      - 3,120,590
-     - ``routing-first.rst``
+     - First routing
    * - current RTL on run 27's flow
      - global route (fails)
      - -
@@ -63,4 +80,4 @@ area is cells and macros in um2. A dash means the run did not reach that figure.
      - 26,295
      - -
      - -
-     - ``routing-first.rst``
+     - First routing
