@@ -55,23 +55,32 @@ export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 
 # Macro rows, west to east and south to north. The top edges sit 0.8 um above a multiple of 6.9 um,
-# an offset at which these SRAMs are known to route, and the rows are 524.4 um apart (76 steps).
-# The rows start 60 um from the die edge, which leaves the west band room for the host logic and
-# the spare macros' west pins, and gives the east column the rest of the width. The north band is
-# 139 um tall for the AHB slave, the table and the remap logic, and the south band 108.7 um.
+# an offset at which these SRAMs are known to route. The rows start 60 um from the die edge, which
+# leaves the west band room for the host logic and the spare macros' west pins.
 export SNC_MACRO_ROWS = u_buf0_ u_buf1_ u_buf2_
 export SNC_MACRO_WEST = 60
-export SNC_MACRO_GAP = 60
-export SNC_ROW_TOPS = 525.2 1049.6 1574.0
+# 70 um gaps, taken from the east strip, for the wires between the channels at the middle gap
+export SNC_MACRO_GAP = 70
+# North band 173.5 um, as the table overflowed one of 139 um (south band 94.9, channels 107.9, 87.2)
+export SNC_ROW_TOPS = 511.4 1035.8 1539.5
 export SNC_MACRO_HALO = 10
 
-# Lane regions in the east column, east of an open strip along the macros. The AHB slave, table
-# and remap logic are placed together in the north band east of SNC_FABRIC_WEST.
+# Lane regions in the east column, east of an open strip along the macros
 export SNC_LANES = u_lane[0]. u_lane[1].
-export SNC_COLUMN_STRIP = 30
+export SNC_COLUMN_STRIP = 10
 export SNC_REGION_UTIL_MAX = 0.65
+
+# Guide regions, released after placement. The AHB slave, table and remap logic are held in the
+# north band east of SNC_FABRIC_WEST, the host logic west of SNC_HOST_EAST (the first gap), and the
+# encoder and array registers in the south band east of SNC_ARRAY_WEST (the east macros' west edge).
 export SNC_FABRIC_UNITS = u_ahb. u_table. u_remap.
 export SNC_FABRIC_WEST = 500
+# AHB pins over the middle of the band only, so that the slave's registers stay together
+export SNC_AHB_PINS = 1130 1430
+export SNC_HOST_UNITS = u_host.
+export SNC_HOST_EAST = 570
+export SNC_ARRAY_UNITS = u_encoder. u_array.
+export SNC_ARRAY_WEST = 1363
 
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
@@ -109,6 +118,10 @@ export SNC_BALANCE_TOLERANCE = 0.1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
+# Global routing may end with overflow, which the detailed router is left to clear. The hook after
+# it stops the flow on any violation that remains.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_detail_route.tcl
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_checks.tcl
