@@ -98,24 +98,27 @@ Bench runs are named by their plusargs (``+test=NAME``). Layout runs are recorde
      - high
      - The east column (424 x 1,713 um, 0.73 mm2) cannot hold the lanes: at the 55%
        rule it would be 128% full, and still 80% at 8.76 um2 a cell.
-     - The macro rows moved to the west edge, which widens the east column to 544 um,
-       and each lane takes one box of it, 0.423 mm2. No region above 65% after
-       synthesis.
+     - The macro rows moved to the west edge, which widens the east column to 524 um
+       with the 70 um gaps, and each lane takes one box of it, 0.423 mm2. No lane region
+       above 65% after synthesis.
      - Placed run (``runs/``): density per region from the floorplan check.
        Routed run (``runs/``): congestion at global route. Run 27 with one box per lane
        routes with no violations, but global route is still 6,790 tracks over
-       capacity, open (record "First routing: congestion at global route"). Density of
-       the present boxes not yet recorded.
+       capacity, and run f2 on the present floorplan 22,083, open (record "First
+       routing: congestion at global route"). Density of the present boxes not yet
+       recorded.
    * - R9
      - medium
      - The macro rows need about 1,630 um of height, leaving 83 um spare, so channels
        cannot grow, and a 55% outline below 3.98 mm2 cannot hold the rows at all.
-     - The rows sit 524.4 um apart, which leaves 107.86 um channels, and the bands take
-       the rest of the height (south 108.66 um, north 139 um). Lower rows and taller
-       channels routed worse. If the 55% outline is too small, the macros are
-       rearranged or rotated and the rule is kept.
-     - Placed run (``runs/``) at the frozen outline, with global-route overflow.
-       Planned.
+     - The rows sit 524.4 and 503.7 um apart, which leaves channels of 107.86 and
+       87.16 um, and the bands take the rest of the height (south 94.86 um, north
+       173.5 um for the AHB logic). Taller channels routed worse. If the 55% outline is
+       too small, the macros are rearranged or rotated and the rule is kept.
+     - Placed run (``runs/``) at the frozen outline, with global-route overflow. Runs 27
+       and f2 fit the rows in the first outline and route with no violations (record
+       "First routing: congestion at global route"). The 55% outline is not yet
+       derived, planned.
    * - R10
      - medium
      - The throughput check divided the page time after the last beat by the
@@ -131,12 +134,13 @@ Bench runs are named by their plusargs (``+test=NAME``). Layout runs are recorde
      - With the macros mirrored, two port-1 address pins of each 512x32 and four of
        each 256x32 end up on the south edge, near the west end, in the channel meant for
        the row above's port 0.
-     - They are fed through the 60 um gaps between macros, which also carry the
+     - They are fed through the 70 um gaps between macros, which also carry the
        request buses and the host read path across the rows.
      - Placed run and routed run (``runs/``): pin access and global route around the
-       macros. Run 27 routes with no violations, but the busiest gap has about 205 nets
-       for 160 tracks at global route, open (record "First routing: congestion at
-       global route").
+       macros. Runs 27 and f2 route with no violations. At global route, run 27's
+       busiest gap has about 205 nets for 160 tracks, and run f2 has a hot spot at
+       ``data_lo``'s south-west corner in row 0, where its port-1 address pins meet the
+       array region, open (record "First routing: congestion at global route").
    * - R12
      - none
      - The cell limit is 166,000, twice the planned 83,000, so the size check would

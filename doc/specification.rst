@@ -886,12 +886,12 @@ first outline. The core holds 625 rows of 5,562 sites, from (5.52, 5.44) to (2,5
      - 479.78 x 397.5 um, 0.191 mm2
    * - Nine macros, 3 x (2 x 0.285 + 0.191)
      - 2.28 mm2
-   * - Row width, 479.78 + 60 + 683.1 + 60 + 683.1
-     - 1,965.98 um
-   * - Width, 60 (west band) + 1,965.98 + 544.02 (east column)
+   * - Row width, 479.78 + 70 + 683.1 + 70 + 683.1
+     - 1,985.98 um
+   * - Width, 60 (west band) + 1,985.98 + 524.02 (east column)
      - 2,570 um
-   * - Height, 108.66 (south band) + 3 x 416.54 + 2 x 107.86 (channels) + 139 (north
-       band)
+   * - Height, 94.86 (south band) + 3 x 416.54 + 107.86 + 87.16 (channels) + 173.5
+       (north band)
      - 1,713 um
    * - Core less the macros and their 10 um halos, 4.349 - 3 x (2 x 0.307 + 0.209)
      - 1.88 mm2, 1.04 mm2 of cells at 55%
@@ -903,7 +903,7 @@ Macro rows
 ~~~~~~~~~~
 
 Each page buffer has one row, buffer 0 at the south next to the array pins. From west to
-east a row holds ``spare`` (256x32), ``data_hi`` and ``data_lo`` (512x32), with 60 um
+east a row holds ``spare`` (256x32), ``data_hi`` and ``data_lo`` (512x32), with 70 um
 gaps. Every macro is mirrored about its vertical axis (MY), so port 1's data and clock
 pins face north with its address pins at the west end, and port 0's data pins face south
 with its address and control pins at the east end. The three macros of a row share their
@@ -920,38 +920,39 @@ top edge.
      - y, buffer 2
    * - ``spare``
      - 60
-     - 127.7
-     - 652.1
-     - 1,176.5
+     - 113.9
+     - 638.3
+     - 1,142.0
    * - ``data_hi``
-     - 599.78
-     - 108.66
-     - 633.06
-     - 1,157.46
+     - 609.78
+     - 94.86
+     - 619.26
+     - 1,122.96
    * - ``data_lo``
-     - 1,342.88
-     - 108.66
-     - 633.06
-     - 1,157.46
+     - 1,362.88
+     - 94.86
+     - 619.26
+     - 1,122.96
    * - Row top
      -
-     - 525.2
-     - 1,049.6
-     - 1,574.0
+     - 511.4
+     - 1,035.8
+     - 1,539.5
 
-Each row top sits 0.8 um above a multiple of 6.9 um (76, 152 and 228 steps), an offset at
-which these SRAMs are known to route, so the rows are 524.4 um apart. That leaves
-channels of 107.86 um under the data macros and 126.9 um under the spare macros. Every
+Each row top sits 0.8 um above a multiple of 6.9 um (74, 150 and 223 steps), an offset at
+which these SRAMs are known to route. The rows are 524.4 and 503.7 um apart, which leaves
+channels of 107.86 and 87.16 um under the data macros and of 126.9 and 106.2 um under the
+spare macros. The north band is the tallest space because it holds the AHB logic. Every
 macro has a 10 um halo that holds no cell, row or tap, and global placement blocks the
 same 10 um.
 
 After MY, a few port-1 address pins sit on the south edge of each macro near its west end
 (``addr1[8:7]`` of the 512x32, ``addr1[7:4]`` of the 256x32). They are fed through the
-60 um gaps. The gaps and the west band also carry every other net that crosses the rows,
-mainly the request buses that go to all three buffers and the host read path. In run 27
-of the record "First routing: congestion at global route", the busiest gap carried about
-205 nets for about 160 tracks, and global routing ended 6,790 tracks over capacity, which
-the detailed router then cleared with no violations.
+70 um gaps. The gaps and the west band also carry every other net that crosses the rows,
+mainly the request buses that go to all three buffers and the host read path. East of
+the first gap, every vertical cut outside the second gap crosses all three rows, so
+horizontal wires pass only in the bands and channels, about 1,311 tracks in all. The
+guide regions below keep the larger units from spreading across that stretch.
 
 Areas
 ~~~~~
@@ -968,29 +969,32 @@ for.
      - Content
    * - West band
      - x 0 to 60
-     - Host pins at mid-height, output and enable registers beside them, command
-       decoder, read mux from the three buffers.
+     - Host pins at mid-height, host logic (output registers, command decoder) beside
+       rows 1 and 2, read mux from the three buffers.
    * - Macro rows
-     - x 60 to 2,025.98
+     - x 60 to 2,045.98
      - One row per buffer, as above.
    * - South band
-     - y 0 to 108.66
-     - Array pins and registers, fill path, encoder, port-0 logic of buffer 0.
+     - y 0 to 94.86
+     - Array pins, array registers and encoder in the east part, fill path, port-0
+       logic of buffer 0.
    * - Channels
-     - 107.86 between rows
+     - 107.86 (channel 1) and 87.16 (channel 2) between rows
      - Port 1 of the row below (sck, towards the west) and port 0 of the row above
-       (clk, towards the east).
+       (clk, towards the east). The west end of channel 2 holds the host logic.
    * - North band
-     - y 1,574 to 1,713
+     - y 1,539.5 to 1,713
      - AHB pins, AHB slave, table and remap, port 1 of buffer 2, scan pins.
    * - East column
-     - x 2,025.98 to 2,570
+     - x 2,045.98 to 2,570
      - The two lanes, beside the port-0 corners of the rows.
 
 Placement regions
 ~~~~~~~~~~~~~~~~~
 
-The regions are exclusive. Their members stay inside and no other cell enters.
+The regions are exclusive. Their members stay inside and no other cell enters. The two
+lane regions hold the lanes until the clock tree, and the three guide regions steer their
+units through placement only.
 
 .. list-table::
    :header-rows: 1
@@ -1012,33 +1016,51 @@ The regions are exclusive. Their members stay inside and no other cell enters.
      - ``u_lane[1]``
      - placement
    * - fabric
-     - x 500 to 2,065.98, y 1,584 to 1,705.44
-     - 0.190 mm2
+     - x 500 to 2,065.98, y 1,549.5 to 1,705.44
+     - 0.244 mm2
      - ``u_ahb``, ``u_table``, ``u_remap``
-     - global placement
+     - detailed placement
+   * - host
+     - x 5.52 to 570, y 1,035.8 to 1,122.96, and x 5.52 to 60, y 619.26 to 1,539.5
+     - 0.099 mm2
+     - ``u_host``
+     - detailed placement
+   * - array
+     - x 1,363 to 2,065.98, y 5.44 to 84.86
+     - 0.056 mm2
+     - ``u_encoder``, ``u_array``
+     - detailed placement
 
 The lane boxes split the column at the middle of the core rows, lane 0 to the south. They
-start 40 um east of the macros, which leaves the 10 um halo and a 30 um strip along the
+start 20 um east of the macros, which leaves the 10 um halo and a 10 um strip along the
 macros' east edges open to other logic, for the port-0 pins there and the wires between
-the channels. The fabric box lies in the north band under the AHB pins, because the AHB
-slave, the table and the remap share the table's 1,472 wires. No region may pass 65%
-after synthesis, and the floorplan check holds the lane regions to it on the placed
-design.
+the channels. The lane regions may not pass 65% after synthesis, and the floorplan check
+holds them to it on the placed design. The guide regions' fill is printed at the
+floorplan but is not checked.
+
+The fabric box lies in the north band under the AHB pins, because the AHB slave, the
+table and the remap share the table's 1,472 wires. The host box takes the west end of
+channel 2, up to the first gap, and the west band beside the two upper rows, next to the
+host pins. Spread over both channels, the host's own wiring crossed the middle row. The
+array box takes the south band east of the ``data_lo`` macros' west edge, where the array
+pins gather, away from buffer 0's port-0 logic under the middle macros.
 
 Global placement is routability- and timing-driven at a target density of 0.45. Repair
-buffers placed among a lane's cells join that lane before each legalization. The fabric
-region is dropped before detailed placement, and the lane regions before the clock tree,
-since the tree's new buffers belong to no region and would be pushed out of the lanes.
-Later legalizations move cells by a few sites only, so the lanes stay where they were
-placed.
+buffers placed among a lane's cells join that lane before each legalization. The guide
+regions are dropped after the repair that follows detailed placement, and the lane
+regions before the clock tree, since the tree's new buffers belong to no region and would
+be pushed out of the lanes. Later legalizations move cells by a few sites only, so every
+unit stays where it was placed.
 
 Changes from the first floorplan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The first placed design on the plan's floorplan met placed timing but overflowed at
 global route by 102,229 tracks. The causes were found one run at a time, and each change
-below was judged at global route. The runs and their figures are in the run record
-"First routing: congestion at global route".
+below was judged at global route. A second round on later netlists moved the rows again
+and added the guide regions. The runs and their figures are in the run record "First
+routing: congestion at global route", and the run names below that start with a letter are
+from its section Second round.
 
 .. list-table::
    :header-rows: 1
@@ -1066,20 +1088,40 @@ below was judged at global route. The runs and their figures are in the run reco
      - 40 um, the platform's default
      - 10 um
      - The 40 um halo hid 45% of the free rows and packed the rest at 62%.
+   * - Gaps and east strip
+     - 60 um gaps, 30 um strip
+     - 70 um gaps, 10 um strip
+     - More room for the wires between the channels at the middle gap. The lane boxes
+       did not move (r9).
    * - AHB slave, table and remap
      - Top of the east column
      - North band from x 500
      - Without a region they drifted across the die, away from their shared wires.
+   * - AHB pins
+     - Anywhere on the north edge
+     - x 1,130 to 1,430
+     - Spread over the band, the pins drew the slave's registers apart, and its decode
+       and read mux wires filled the band (r4).
+   * - Host logic
+     - Free
+     - West end of channel 2 and west band
+     - It had drifted east into channel 2, and its wiring crossed the middle rows (r1,
+       r7).
+   * - Encoder and array registers
+     - Free
+     - South band east of x 1,363
+     - The encoder had settled in the middle of the south band (r1, r3).
    * - Bands and channels
      - South 160 um, channels 110 um, north 83 um
-     - South 108.66 um, channels 107.86 um, north 139 um
-     - The rows follow the 6.9 um rule and the north band holds the AHB logic. Lower
-       rows and taller channels both routed worse.
+     - South 94.86 um, channels 107.86 and 87.16 um, north 173.5 um
+     - The rows follow the 6.9 um rule. The AHB logic overflowed a 139 um north band by
+       1,100 to 11,600 tracks, and a 173.5 um band by 76 to 845 (r6, r8). Taller
+       channels routed worse.
    * - Placement density
      - 0.55
      - 0.45
      - Overflow fell from 15,771 to 9,631 tracks, and detailed routing finished for the
-       first time (runs 12 and 15).
+       first time (runs 12 and 15). Density 0.47 failed detailed routing (p1).
    * - hclk tree
      - Built alone
      - Balanced to clk
@@ -1088,8 +1130,8 @@ below was judged at global route. The runs and their figures are in the run reco
    * - met5 strap offset
      - Not set
      - 15.8 um
-     - Other offsets leave straps partly over the met4 ends at the macro edges, with no
-       room for a via (see Power grid).
+     - Other offsets left straps partly over the met4 ends at the first rows' macro
+       edges, with no room for a via (see Power grid).
 
 Pins by side
 ~~~~~~~~~~~~
@@ -1117,7 +1159,7 @@ no pins.
    * - North
      - ``ahb_*``
      - 86
-     - x 500 to 2,025.98, over the fabric region
+     - x 1,130 to 1,430, over the middle of the north band
    * - North
      - ``hclk``, ``hrst_n``, ``scan_en``, ``test_mode``, ``scan_in[15:0]``,
        ``scan_out[15:0]``
@@ -1159,14 +1201,15 @@ connect to the ring's met4 sides.
 
 The met4 straps and the rings' met4 sides end near each macro's top and bottom edge. A
 met5 strap that overlaps such an end by a fraction of its width leaves no room for a via,
-and for the present rows only offsets from 15.7 to 15.9 um keep every strap clear. A move
-of the rows therefore needs a new offset. Signals use met1 to met4 and clock nets met3 and
-met4, so met5 carries the grid alone.
+and for the first rows only offsets from 15.7 to 15.9 um kept every strap clear. The rows
+have moved since, and 15.8 um still gives a connected grid (run f2), but the range has not
+been searched again. A move of the rows can need a new offset. Signals use met1 to met4
+and clock nets met3 and met4, so met5 carries the grid alone.
 
 Static IR drop is at most 3% per rail, 54 mV at 1.8 V, with 6 mW taken for each SRAM
 (54 mW, 30 mA for the nine). The block is flat, so the whole 3% belongs to this level, and
 the chip shares out its own budget above it. The grid has been checked for connectivity
-only (clean on both nets in run 27). IR drop has not been analysed yet.
+only (clean on both nets in run 27, connected in run f2). IR drop has not been analysed yet.
 
 Test and spare cells
 ~~~~~~~~~~~~~~~~~~~~

@@ -113,3 +113,117 @@ crossing bound; the SCK side now takes the synchronized core reset instead (RTL)
 clear's delay cells were removed by the flow's buffer removal before placement; they are
 now kept. Global-route overflow is not zero, though the router cleared it; the request
 buses through the gaps are the next target. Run 27 predates those two changes.
+
+Second round
+------------
+
+Later netlists of the current RTL routed far worse on the committed flow: global route
+ended 26,295 tracks over capacity (r0), and small changes to the input moved the figure by
+thousands. The free space is thin bands between three full-width macro rows. Every
+vertical cut from x = 600 to 2,026, except at the two gaps, crosses all three rows, so
+horizontal wires pass only in the bands and channels, about 1,311 tracks. From x = 600 to
+1,300 between 1,278 and 1,592 nets crossed each cut, against under 650 west of x = 540 and
+500 to 1,000 east of x = 1,400.
+
+At x = 1,269.6 (1,554 nets) about half were wiring inside units smeared across the line:
+the AHB slave, table and remap about 260, the encoder about 150, the clock 140, the host
+138 and the page controller about 110. The buffer ports' port-0 macro wiring added about
+200, ``data_lo``'s ``dout1`` to the host 32, the fill and fix broadcasts about 50 and
+host-to-core nets about 20. The host had drifted east into channel 2 and the encoder to
+the middle of the south band. The AHB logic overflowed the 139 um north band by 1,100 to
+11,600 tracks depending on small input changes, the largest source of this variation.
+
+The fix keeps the units out of the middle of the rows with guide regions, which are
+released after placement: the host in the west end of channel 2 and the west band beside
+the two upper rows, the encoder and array registers in the south band east of x = 1,363,
+and the AHB slave, table and remap in the north band east of x = 500 under AHB pins
+confined to x = 1,130 to 1,430. All rows moved down, by 13.8, 13.8 and 34.5 um, which
+gives a 173.5 um north band. The gaps grew to 70 um and the east strip shrank to 10 um, so
+the lane boxes kept their place. Global routing may now end with overflow, and the hook
+after detailed routing stops the flow on any violation that remains or a missing report.
+
+Overflow is at global route. All runs are on netlists of the current RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - overflow
+   * - r0
+     - flow as committed (3,855 edges short); placed slack sck -1.65, asynchronous -1.29
+     - 26,295
+   * - r0b
+     - r0 with the layer adjustments halved, global route only
+     - 14,900
+   * - r1
+     - host and encoder regions
+     - 14,021
+   * - r2
+     - regions for the port-0 logic of buffers 0 and 2 (dropped)
+     - 59,751
+   * - r3
+     - r1 with ``u_array`` in the encoder region (north band overflow from 1,100 to
+       11,600)
+     - 31,484
+   * - r4
+     - AHB pin window; seed 1 gave the same result
+     - 28,309
+   * - r5
+     - fabric region also in the east of channel 2 (dropped)
+     - 45,123
+   * - r6
+     - row 2 three steps lower
+     - 23,315
+   * - r7
+     - host region in channel 2 and the west band
+     - 23,604
+   * - r8
+     - all rows two more steps lower, north band 173.5 um (north band 92)
+     - 21,130
+   * - r9
+     - host pins back to mid-height, 70 um gaps, 10 um strip
+     - 20,634
+   * - r9b
+     - r9 with the layer adjustments halved
+     - 11,250
+   * - r10
+     - regions for the fix and fill logic and the page controller in the east
+       (dropped)
+     - 27,046
+   * - r11
+     - fabric region west of the middle gap (dropped)
+     - 25,986
+   * - r12
+     - row 2 one step higher (dropped)
+     - 21,862
+   * - f2
+     - final flow on the current RTL
+     - 22,083
+   * - p1
+     - f2 at density 0.47; detailed route stopped at 73 violations after about 43
+       iterations
+     - 28,039
+
+Run f2
+~~~~~~
+
+.. code-block:: text
+
+   global route   22,083 tracks over capacity, 372 gcell edges short
+   detailed route 0 violations after about 32 iterations, 11.6 min
+   setup (ss)     clk +0.02, hclk +1.66, sck +0.44, asynchronous +0.92, TNS 0
+   hold (ff)      clk +0.12, hclk +0.10, sck +0.19; 339 hold buffers
+   design rules   47 max-slew and 8 max-cap violations
+   antennas       0
+   grid           connected
+   area           3,133,612 um2 of cells and macros, 72% of the core
+
+The 47 max-slew and 8 max-cap violations are open. The result is not robust: the same
+flow gave 14,695, 20,634 and 22,083 tracks of overflow with only the constraints or the
+netlist changed, and the placement seed changes nothing. The north band sits on a cliff,
+with 5,700 tracks of overflow there at 166.6 um and 76 to 845 at 173.5 um. A hot spot
+stays at ``data_lo``'s south-west corner in row 0 (1,366, 97 um), where its port-1
+address pins meet the array region's edge, and the lanes add 2,300 to 4,200 tracks of
+overflow at the far east corners. Global-route overflow is left for the detailed router
+to clear, which it did in f2 but not at density 0.47 (p1).
