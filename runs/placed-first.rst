@@ -8,16 +8,17 @@ groups and taps in, 5% derates and 10% on the SRAMs, the locked uncertainties).
 .. code-block:: text
 
    group            wns_ns     tns_ns    failing
-   clk               1.380      0.000          0
-   hclk              3.220      0.000          0
-   sck               0.604      0.000          0
-   asynchronous      1.188      0.000          0
-   path_delay        4.497      0.000          0
+   clk               1.060      0.000          0
+   hclk              1.996      0.000          0
+   sck               0.444      0.000          0
+   asynchronous      1.408      0.000          0
+   path_delay        2.152      0.000          0
 
-Synthesis gave 73,421 cells (lanes 28,444 and 28,126); the placed design holds 109,915
-components with taps, fill and spare groups. The floorplan check met 25 of 25 targets: lane
-regions at 60.0% and 59.4% of their free area (63.6% and 63.8% with the placement repair),
-spare groups at 2.74% of the cell area in 364 groups with no cell more than 66.5 um from one,
+This is the floorplan of the routing record's second round (guide regions for the host, the
+encoder and the AHB logic, 70 um gaps, a 173.5 um north band). Synthesis gave 73,760 cells.
+The floorplan check met 25 of 25 targets: lane regions at 59.4% and 58.9% of their free area
+(63.3% and 63.2% with the placement repair), spare groups at 2.76% of the cell area in 364
+groups with no cell more than 68.4 um from one,
 16 chains holding all 9,529 flops, each chain in one clock domain and none ending on a
 synchronizer's first stage. The early sign-off run on the placed DEF passed its four checks
 (placement taps, constrained, exceptions, sdc).
@@ -43,11 +44,16 @@ Before and after
      - +3.646
      - -1.668 (16 endpoints)
      - -1.283 (153 endpoints)
-   * - current flow, SCK insertion taken
+   * - first round's floorplan, SCK insertion taken
      - +1.380
      - +3.220
      - +0.604
      - +1.188
+   * - second round's floorplan (current)
+     - +1.060
+     - +1.996
+     - +0.444
+     - +1.408
 
 The first placement's one miss was the ``hrst_n`` pin driving a clk flop with 2 ns left after
 its 8 ns budget; the remap now takes the fabric reset from its hclk synchronizer. Keeping the

@@ -43,12 +43,20 @@ column gives the title of the run's record in this folder.
      - Placed design
    * - current flow
      - placement
-     - clk +1.380, hclk +3.220, sck +0.604, recovery +1.188
+     - clk +1.060, hclk +1.996, sck +0.444, recovery +1.408
      - -
      - -
      - -
-     - 73,421 cells; 109,915 components
+     - 73,760 cells
      - Placed design
+   * - routing second round, f2
+     - GDS
+     - clk +0.02, hclk +1.66, sck +0.44, TNS 0
+     - +0.10
+     - 22,083
+     - 0
+     - 3,133,612
+     - First routing
    * - first whole sign-off run (on routing run 27)
      - sign-off
      - -8.163 (CS# crossing), -13.434 (shift, rst_n)

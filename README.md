@@ -27,8 +27,8 @@ each recorded under `runs/`; the commit that last updated this table is the one 
 | Bench runs | all pass | 12 of 12, 16 s together | Bench run |
 | Line and branch coverage | 90% each | 100% and 98.8% | First whole sign-off run |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | First whole sign-off run |
-| Synthesized cells (planned 83,000; at most 1.5 x 166,000) | about 83,000 | 73,421 at LANES = 2 (70,534 at the first synthesis) | First synthesis and the choice of LANES; Placed design |
-| Placed setup WNS at ss, clk / hclk / sck (SCK insertion estimated) | within about 5% of the period | +1.380 / +3.220 / +0.604 ns, recovery +1.188 ns | Placed design |
+| Synthesized cells (planned 83,000; at most 1.5 x 166,000) | about 83,000 | 73,760 at LANES = 2 (70,534 at the first synthesis) | First synthesis and the choice of LANES; Placed design |
+| Placed setup WNS at ss, clk / hclk / sck (SCK insertion estimated) | within about 5% of the period | +1.060 / +1.996 / +0.444 ns, recovery +1.408 ns | Placed design |
 | Floorplan and scan targets | all met | 25 of 25 | Placed design |
 | Early sign-off on the placed DEF | PARTIAL, no failure | passes | Placed design |
 | Routed setup at ss (routing run 27) | 0 | clk +0.055, hclk +1.421, sck +0.017; CS# and reset crossings fail | First routing |
@@ -36,7 +36,7 @@ each recorded under `runs/`; the commit that last updated this table is the one 
 | Router violations, DRC, LVS | none | 0, pass, pass | First whole sign-off run |
 | Static IR drop | at most 3% a rail | 0.05% (every top strap fed) | First whole sign-off run |
 | SCK insertion delay | at most 3.5 ns | 1.98 ns mean at ss (run 27); 2.56 ns worst on a clock-tree trial | First whole sign-off run |
-| Global-route overflow | none | 6,790 on run 27; the current netlist overflows more | First routing |
+| Global-route overflow | none | 22,083 on the current RTL (second round), which the router clears to 0 violations; not robust | First routing |
 
 Open items stand in `signoff/pending`, each with its figure. The main ones: the CS# synchronizer
 path cannot meet the 10 ns crossing bound with the host's 13 ns input budget (a conflict of the
@@ -70,7 +70,7 @@ It runs the model's self-check, the unit benches, the own checks against their b
 a four-state reset simulation, the testbench with coverage and mutants under the sign-off
 command, synthesis and placement at full size, the early sign-off run on the placed DEF, the
 floorplan check, and equivalence checking of the placed netlist against the RTL with its
-self-test. It takes about 20 minutes on 8 cores. `make` alone builds the placed layout and its
+self-test. It takes about 12 to 15 minutes on 8 cores. `make` alone builds the placed layout and its
 picture; `make signoff` builds the layout to GDS and runs the own checks and the whole
 sign-off (about an hour and 30 GB).
 
