@@ -31,8 +31,8 @@ each recorded under `runs/`; the commit that last updated this table is the one 
 | Placed setup WNS at ss, clk / hclk / sck (SCK insertion estimated) | within about 5% of the period | +1.060 / +1.996 / +0.444 ns, recovery +1.408 ns | Placed design |
 | Floorplan and scan targets | all met | 25 of 25 | Placed design |
 | Early sign-off on the placed DEF | PARTIAL, no failure | passes | Placed design |
-| Routed setup at ss (routing run 27) | 0 | clk +0.055, hclk +1.421, sck +0.017; CS# and reset crossings fail | First routing |
-| Routed hold at ff | 0 | +0.134 ns | First whole sign-off run |
+| Routed setup at ss, flow's own timing | 0 | clk +0.02, hclk +1.66, sck +0.44 on the current RTL (second round); sign-off adds the CS# crossing, which cannot meet | First routing |
+| Routed hold at ff | 0 | +0.134 ns (sign-off, run 27); +0.10 ns (flow, second round) | First whole sign-off run; First routing |
 | Router violations, DRC, LVS | none | 0, pass, pass | First whole sign-off run |
 | Static IR drop | at most 3% a rail | 0.05% (every top strap fed) | First whole sign-off run |
 | SCK insertion delay | at most 3.5 ns | 1.98 ns mean at ss (run 27); 2.56 ns worst on a clock-tree trial | First whole sign-off run |
