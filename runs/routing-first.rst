@@ -227,3 +227,8 @@ stays at ``data_lo``'s south-west corner in row 0 (1,366, 97 um), where its port
 address pins meet the array region's edge, and the lanes add 2,300 to 4,200 tracks of
 overflow at the far east corners. Global-route overflow is left for the detailed router
 to clear, which it did in f2 but not at density 0.47 (p1).
+
+A clean clone of the committed flow reproduced f2 exactly: ``make final`` took 14 min 40 s on
+6 cores, global route ended with 22,083 over capacity, detailed routing reached 0 violations
+after 30 iterations, and the flow's final report gave a worst setup slack of +0.02 ns with no
+negative slack (clk meets 9.98 ns, hclk 18.05 ns, sck 19.56 ns).
