@@ -40,10 +40,10 @@ reason = "the SRAM Liberty limits these pins to a 0.04 ns slew that no kit cell 
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched after the floorplan"
+reason = "scan flops are swapped in and stitched after the floorplan, and the clock gates that synthesis infers get test_mode as their test enable there"
 
 [power]
 workload = "test=workload"
