@@ -11,9 +11,9 @@ include tools/equiv.mk
 include tools/checks.mk
 include scripts/checks.mk
 
-.PHONY: all ci check-model check-cases unit bench early floorplan-check signoff clean
+.PHONY: all ci check-model check-cases unit bench early floorplan-check route-gate signoff clean
 
-all: place layout-picture
+all: final layout-picture
 
 # MODEL
 check-model:
@@ -51,8 +51,14 @@ early: place
 floorplan-check: place
 	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk $(LAYOUT_DIR)/placed.def
 
+# Constraints, macros, supplies, routing and slack of the routed layout. Misses that
+# signoff/pending lists do not fail it.
+route-gate: final
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only constrained,sdc,exceptions,macros,grid,routing,slack \
+	    --out $(BUILD)/signoff/route
+
 # CONTINUOUS INTEGRATION
-ci: check-model check-cases unit checks-test xcheck bench place early floorplan-check equiv equiv-selftest
+ci: check-model check-cases unit checks-test xcheck bench place early floorplan-check final route-gate equiv equiv-selftest
 
 # FULL SIGN-OFF
 signoff: final
