@@ -4,6 +4,7 @@
 #   route            through detailed routing
 #   final            through the GDS, with final.def and final.gds
 #   layout-picture   PNG of the placed design
+#   routed-picture   PNG of the routed design with its signal wires
 #   congestion-picture  PNG of cell density and global-routing overflow, with overflow by zone
 #   layout-STEP      one stage of the layout flow (floorplan, place, cts, ...)
 # VARIABLES
@@ -85,6 +86,15 @@ $(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/placed.def $(PROJECT)/flow/picture.tcl
 	    PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
 	    $(OPENROAD) -no_init -exit $(PROJECT)/flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
 
+routed-picture: $(LAYOUT_DIR)/routed.png
+
+$(LAYOUT_DIR)/routed.png: $(LAYOUT_DIR)/final.def $(PROJECT)/flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen SNC_DEF=$< SNC_IMAGE=$@ SNC_BUILD=$(abspath $(BUILD)) SNC_WIRES=1 \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+	    $(OPENROAD) -no_init -exit $(PROJECT)/flow/picture.tcl > $(LAYOUT_DIR)/routed_picture.log 2>&1
+
+$(LAYOUT_DIR)/final.def: final
+
 congestion-picture: $(LAYOUT_DIR)/congestion.png
 
 $(LAYOUT_DIR)/congestion.png: $(LAYOUT_RESULTS)/4_cts.odb $(PROJECT)/flow/congestion_map.py
@@ -95,4 +105,4 @@ $(LAYOUT_DIR)/congestion.png: $(LAYOUT_RESULTS)/4_cts.odb $(PROJECT)/flow/conges
 	    $(foreach lef,$(wildcard $(abspath $(BUILD))/views/*.lef),--lef $(lef)) \
 	    --image $@ > $(LAYOUT_DIR)/congestion_zones.txt
 
-.PHONY: synth place route final layout-picture congestion-picture
+.PHONY: synth place route final layout-picture routed-picture congestion-picture
