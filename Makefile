@@ -13,7 +13,7 @@ include scripts/checks.mk
 
 .PHONY: all ci check-model check-cases unit bench early floorplan-check route-gate signoff clean
 
-all: final layout-picture
+all: final layout-picture routed-picture
 
 # MODEL
 check-model:
