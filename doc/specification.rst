@@ -1217,9 +1217,10 @@ Test and spare cells
 - Full scan, 16 chains, stitched by location and kept within one clock domain, spare
   flops included. No chain ends on the first stage of a synchronizer.
 - Spare groups (flop, NAND, NOR, mux, inverter) sit on a grid, so that no cell is more
-  than 100 um from one, for 2 to 3% of cell area. Each group's flop is on the clock and
-  the scan chain of the logic around it, and its reset pin on that domain's
-  synchronized reset, so that a flop used by an ECO resets like its neighbours.
+  than 100 um from one, for 2 to 3% of cell area. Each group's flop is on the clock net
+  and a scan chain of the logic around it, and on the reset of most of its neighbours
+  (tied off where most have none), so that a flop used by an ECO clocks and resets like
+  them. Its data input stays tied low until an ECO uses it.
 
 Metal-only respin
 -----------------

@@ -18,3 +18,7 @@ foreach region [$block getRegions] {
     foreach group [$region getGroups] { odb::dbGroup_destroy $group }
     odb::dbRegion_destroy $region
 }
+
+# SPARE FLOPS
+# The final global placement gave most spare flops other neighbours than they had at stitching.
+source [file join [file dirname [info script]] spare_connect.tcl]

@@ -1,3 +1,7 @@
+# SPARE FLOPS
+# They take their neighbours' clock and reset first, so that they are stitched in that domain.
+source [file join [file dirname [info script]] spare_connect.tcl]
+
 # SCAN CHAINS
 # The chains per domain must match the scan port clocks of the constraints. Falling-edge flops
 # lead their chain so that no lockup latch is needed.
@@ -166,7 +170,8 @@ foreach chain $chains {
     lassign [[lindex $chain end] getLocation] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    utl::info FLW 10 "chain $index: [llength $chain] flops"
+    set spares [llength [lsearch -all -regexp [lmap inst $chain { $inst getName }] {^spare_\d+_flop$}]]
+    utl::info FLW 10 "chain $index: [llength $chain] flops, $spares of them spare"
     incr index
 }
 global_connect

@@ -155,6 +155,9 @@ foreach place $places {
     foreach {role pins} {nand {A B} nor {A B} mux {A0 A1 S} inv {A} flop {D SCD}} {
         foreach pin $pins { [[dict get $cells $role] findITerm $pin] connect $low }
     }
+    # The flop waits on the clock port with its reset tied off until its neighbours are placed,
+    # and then takes their clock and reset, ahead of the stitching and again at the end of the
+    # place stage. It is left free of dont_touch for the tree builder.
     set flop [dict get $cells flop]
     [$flop findITerm RESET_B] connect $high
     [$flop findITerm SCE] connect $scan_enable

@@ -13,6 +13,7 @@ PHYSICAL = re.compile(r"__(tapvpwrvgnd|fill|decap|diode)")
 FLOP = re.compile(r"__s?df")
 REPEATER = re.compile(r"__(clk)?(buf|bufbuf|inv|dlybuf|dlygate|dlymetal)\w*_\d+$")
 CLOCK_GATE = re.compile(r"__s?dlclkp_")
+TIE = re.compile(r"__conb_")
 CLOCK_PORTS = {"clk": "clk", "hclk": "hclk", "host_sck": "sck"}
 NEIGHBOURS = 8
 
@@ -125,20 +126,39 @@ class Netlist:
             if step is None:
                 return "%s/%s" % (cell, out)
             net = self.pin_net.get((cell, step))
-        return None
+        raise Unreadable("no source found for %s/%s within 64 cells" % (comp, pin))
+
+    def clock_pin(self, comp):
+        return "CLK_N" if (comp, "CLK_N") in self.pin_net else "CLK"
 
     def clock_of(self, comp):
-        pin = "CLK_N" if (comp, "CLK_N") in self.pin_net else "CLK"
-        root = self.source(comp, pin, lambda m: "CLK" if CLOCK_GATE.search(m) else ("A" if REPEATER.search(m) else None))
+        """Clock domain, through clock gates and the tree."""
+        root = self.source(comp, self.clock_pin(comp), lambda m: "CLK" if CLOCK_GATE.search(m) else ("A" if REPEATER.search(m) else None))
         if root and root.startswith("port ") and root[5:] in CLOCK_PORTS:
             return CLOCK_PORTS[root[5:]]
         return None
 
+    def clock_net_of(self, comp):
+        """Clock port or clock gate output above the pin, through the tree but not through a gate."""
+        return self.source(comp, self.clock_pin(comp), lambda m: "A" if REPEATER.search(m) else None)
+
+    def tie_of(self, comp, pin):
+        """Tie output (HI or LO) that holds a pin, else None."""
+        source = self.source(comp, pin, lambda m: "A" if REPEATER.search(m) else None)
+        if source and not source.startswith("port "):
+            cell, out = source.rsplit("/", 1)
+            if TIE.search(self.master(cell)):
+                return out
+        return None
+
     def reset_of(self, comp):
+        """Source of the reset or set pin; "none" for a flop without one or with it tied off."""
         for pin in ("RESET_B", "SET_B"):
             if (comp, pin) in self.pin_net:
+                if self.tie_of(comp, pin) == "HI":
+                    return "none"
                 return self.source(comp, pin, lambda m: "A" if REPEATER.search(m) else None)
-        return None
+        return "none"
 
     def leaf_driver(self, comp):
         pin = "CLK_N" if (comp, "CLK_N") in self.pin_net else "CLK"
@@ -182,6 +202,15 @@ def majority(values):
     return collections.Counter(values).most_common(1)[0][0]
 
 
+def leaders(values):
+    """Values that share the highest count; an even split leaves more than one."""
+    counts = collections.Counter(v for v in values if v is not None)
+    if not counts:
+        return set()
+    top = max(counts.values())
+    return {value for value, count in counts.items() if count == top}
+
+
 def main():
     parser = argparse.ArgumentParser(description="Spare-cell coverage of a placed or final DEF.")
     parser.add_argument("def_file")
@@ -196,15 +225,19 @@ def main():
         os.path.join(os.environ["PDK_ROOT"], "sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"),
         os.path.join(os.environ["PDK_ROOT"], "sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef")]
     try:
-        sizes, outputs = read_lef(lefs)
-        components, port_net, nets = read_def(args.def_file)
-        unknown = sorted({c[0] for c in components.values()} - set(sizes))
-        if unknown:
-            raise Unreadable("no LEF for %s" % unknown[0])
-        netlist = Netlist(components, port_net, nets, outputs)
+        return check(args, lefs)
     except (OSError, Unreadable, KeyError) as error:
         print("spare coverage: cannot read the inputs: %s" % error)
         return 2
+
+
+def check(args, lefs):
+    sizes, outputs = read_lef(lefs)
+    components, port_net, nets = read_def(args.def_file)
+    unknown = sorted({c[0] for c in components.values()} - set(sizes))
+    if unknown:
+        raise Unreadable("no LEF for %s" % unknown[0])
+    netlist = Netlist(components, port_net, nets, outputs)
 
     # GROUPS
     groups = collections.defaultdict(dict)
@@ -252,6 +285,10 @@ def main():
     record("cells beyond reach", int((nearest > args.reach).sum()), 0, (nearest > args.reach).sum() == 0)
 
     # FLOPS ON THE CLOCK, SCAN CHAIN AND RESET OF THEIR NEIGHBOURS
+    # A spare flop must be on the clock net that most of its nearest flops use, a gate's output
+    # where they are gated, on a chain of that clock, and on the reset that most of them use, tied
+    # high where most have none. Its data input stays tied low. Where counts are even, either
+    # leader is accepted.
     flops = [cell for cell in logic if FLOP.search(components[cell[0]][0])]
     if len(flops) < NEIGHBOURS:
         print("spare coverage: cannot read the inputs: %d flops" % len(flops))
@@ -261,13 +298,14 @@ def main():
     # Before the tree every register hangs on a clock port or a clock gate; after it, none but a
     # spare flop that the tree left out.
     tree_built = not any(netlist.leaf_driver(cell[0]) == "port" for cell in flops)
-    # A chain's clock is that of most of its flops. Chains are ordered by location, so a spare flop
-    # need only be on a chain of its neighbours' clock, not on the one chain that passes them.
-    chain_flops = collections.defaultdict(list)
+    chain_clocks = collections.defaultdict(set)
+    chain_logic = collections.defaultdict(list)
     for flop, chain in member.items():
+        chain_clocks[chain].add(netlist.clock_of(flop))
         if not SPARE.match(flop):
-            chain_flops[chain].append(netlist.clock_of(flop))
-    chain_clock = {chain: majority(clocks) for chain, clocks in chain_flops.items()}
+            chain_logic[chain].append(netlist.clock_of(flop))
+    chain_clock = {chain: majority(clocks) for chain, clocks in chain_logic.items()}
+    mixed = sorted(chain for chain, clocks in chain_clocks.items() if len(clocks) != 1 or None in clocks)
     misses = collections.Counter()
     checked = 0
     for index, cells in sorted(groups.items()):
@@ -275,35 +313,49 @@ def main():
             continue
         checked += 1
         name, x, y, _ = cells["flop"]
-        order = numpy.argsort(((flop_points - (x, y)) ** 2).sum(axis=1))[:NEIGHBOURS]
+        order = numpy.argsort(((flop_points - (x, y)) ** 2).sum(axis=1), kind="stable")[:NEIGHBOURS]
         around = [flops[i][0] for i in order]
-        clock = netlist.clock_of(name)
-        around_clock = majority(netlist.clock_of(f) for f in around)
-        if clock is None or clock != around_clock:
+
+        clock_net = netlist.clock_net_of(name)
+        around_nets = leaders(netlist.clock_net_of(f) for f in around)
+        if clock_net is None or clock_net not in around_nets:
             misses["clock"] += 1
-            details.append("%s on clock %s, neighbours on %s" % (name, clock, around_clock))
+            details.append("%s on clock %s, neighbours on %s" % (name, clock_net, " or ".join(sorted(around_nets))))
         if tree_built and netlist.leaf_driver(name) == "port":
             misses["leaf"] += 1
             details.append("%s clocked from the clock port, not from a leaf of the tree" % name)
-        chain = member.get(name)
-        if chain is None or chain_clock.get(chain) != around_clock:
-            misses["chain"] += 1
-            details.append("%s on chain %s (%s), neighbours on %s" % (name, chain, chain_clock.get(chain), around_clock))
-        reset = netlist.reset_of(name)
-        around_reset = majority(netlist.reset_of(f) for f in around)
-        if around_reset is not None and reset != around_reset:
-            misses["reset"] += 1
-            details.append("%s reset from %s, neighbours from %s" % (name, reset, around_reset))
 
-    record("spare flops on their neighbours' clock", "%d of %d" % (checked - misses["clock"], checked), "all", not misses["clock"])
+        # The chain must be of the spare flop's own clock and of the neighbours' clock net.
+        clock = netlist.clock_of(name)
+        around_domains = {netlist.clock_of(f) for f in around if netlist.clock_net_of(f) in around_nets}
+        chain = member.get(name)
+        if clock is None or chain is None or chain_clock.get(chain) != clock or clock not in around_domains:
+            misses["chain"] += 1
+            details.append("%s on chain %s (%s), neighbours on %s" % (name, chain, chain_clock.get(chain), " or ".join(sorted(map(str, around_domains)))))
+
+        # A flop reset straight from a port is a synchronizer stage and counts as having none.
+        reset = netlist.reset_of(name)
+        around_resets = leaders("none" if r and r.startswith("port ") else r for r in map(netlist.reset_of, around))
+        if reset not in around_resets:
+            misses["reset"] += 1
+            details.append("%s reset from %s, neighbours from %s" % (name, reset, " or ".join(sorted(map(str, around_resets)))))
+
+        if netlist.tie_of(name, "D") != "LO":
+            misses["data"] += 1
+            details.append("%s data input not tied low" % name)
+
+    record("spare flops on their neighbours' clock net", "%d of %d" % (checked - misses["clock"], checked), "all", not misses["clock"])
     if tree_built:
         record("spare flops on a leaf of the tree", "%d of %d" % (checked - misses["leaf"], checked), "all", not misses["leaf"])
     else:
         record("spare flops on a leaf of the tree", "no clock tree yet", "all", "n/a")
     record("spare flops on a chain of that clock", "%d of %d" % (checked - misses["chain"], checked), "all", not misses["chain"])
     record("spare flops on their neighbours' reset", "%d of %d" % (checked - misses["reset"], checked), "all", not misses["reset"])
+    record("spare flops with data tied low", "%d of %d" % (checked - misses["data"], checked), "all", not misses["data"])
     record("scan chains traced", "%d of %d" % (args.chains - len(broken), args.chains), "all", not broken)
     details += ["chain %d stops after %d flops" % b for b in broken[:3]]
+    record("chains within one clock domain", "%d of %d" % (len(chain_clocks) - len(mixed), len(chain_clocks)), "all", not mixed)
+    details += ["chain %d mixes %s" % (c, " and ".join(sorted(map(str, chain_clocks[c])))) for c in mixed[:3]]
 
     width = max(len(r[0]) for r in results)
     print("%-*s  %-34s  %-30s  %s" % (width, "check", "measured", "target", "verdict"))

@@ -56,15 +56,25 @@ class Layout:
             handle.write("\n".join(lines))
 
 
-def spare_layout(bad):
-    """Inverters around two spare groups and ten flops on one chain. The bad one reaches too far,
-    lacks a mux in group 1, clocks spare flop 0 apart from its neighbours and off the chain, and
-    ties the spare flops' resets off."""
-    width = 400 if bad else 200
+def spare_layout(fault=None):
+    """Inverters around two spare groups and fourteen flops on two chains. Spare flop 0 has eight
+    ungated flops around it, of which one has the reset behind a mux and four, standing for reset
+    synchronizer stages, the rst_n pin, so it belongs on the clock net with its reset tied high.
+    Spare flop 1 has four ungated and four gated flops around it, six of them on the reset behind
+    the mux, so it belongs on either clock net and on that reset. The even case puts it on the
+    ungated net and breaks no rule. A fault breaks one: reach (a wider die and no mux in group
+    1), clock (spare 0 on the hclk pin), leaf (spare 0 on the clk pin), domain (spare 0 on the
+    hclk tree and chain), crossed (spare 0 on the hclk chain), gate (spare 1 behind a gate that
+    clocks none of its neighbours), chain (spare 0 off the chains), reset (spare 1 tied high),
+    tied (spare 0 on the reset), pin (both on the rst_n pin), data (spare 1 loading a flop's
+    output), high (spare 1 data tied high) or loop (spare 1 reset from a ring of buffers, which
+    has no source)."""
+    width = 400 if fault == "reach" else 200
     layout = Layout(width, 100)
-    for port in ("clk", "hclk", "rst_n", "scan_en", "scan_in[0]"):
+    for port in ("clk", "hclk", "rst_n", "scan_en", "scan_in[0]", "scan_in[1]"):
         layout.port(port, "INPUT")
     layout.port("scan_out[0]", "OUTPUT")
+    layout.port("scan_out[1]", "OUTPUT")
     count = 0
     for row in range(30):
         for column in range(int((width - 10) / 4.7) + 1):
@@ -73,29 +83,64 @@ def spare_layout(bad):
     layout.cell("clkbuf_0_clk", "clkbuf_8", 100, 80, timing=True)
     layout.connect("clk", "clkbuf_0_clk", "A")
     layout.connect("clknet_0_clk", "clkbuf_0_clk", "X")
-    previous = "scan_in[0]"
-    flops = ["flop_%d" % index for index in range(10)]
-    for index, name in enumerate(flops):
-        layout.cell(name, "sdfrtp_1", 30 + 14 * index, 94)
-        layout.connect("clknet_0_clk", name, "CLK")
-        layout.connect("rst_n", name, "RESET_B")
+    for gate, net, x in (("clock_gate", "gated_clk", 120), ("other_gate", "other_clk", 130)):
+        layout.cell(gate, "sdlclkp_1", x, 70)
+        layout.connect("clknet_0_clk", gate, "CLK")
+        layout.connect(net, gate, "GCLK")
+    layout.cell("reset_mux", "mux2_1", 140, 80)
+    layout.connect("rst_n", "reset_mux", "A1")
+    layout.connect("core_rst_n", "reset_mux", "X")
+
+    flops = ["flop_%d" % index for index in range(13)]
+    places = [(30 + 14 * index, 94) for index in range(10)] + [(48, 30), (34, 30), (20, 30)]
+    resets = {index: "core_rst_n" for index in (2, 5, 6, 7, 8, 9)}
+    resets.update({index: "rst_n" for index in (1, 10, 11, 12)})
+    for index, (name, (x, y)) in enumerate(zip(flops, places)):
+        layout.cell(name, "sdfrtp_1" if index in resets else "sdfxtp_1", x, y)
+        layout.connect("gated_clk" if 5 <= index <= 8 else "clknet_0_clk", name, "CLK")
+        if index in resets:
+            layout.connect(resets[index], name, "RESET_B")
         layout.connect("scan_en", name, "SCE")
+    layout.cell("clkbuf_0_hclk", "clkbuf_8", 60, 80, timing=True)
+    layout.connect("hclk", "clkbuf_0_hclk", "A")
+    layout.connect("clknet_0_hclk", "clkbuf_0_hclk", "X")
+    layout.cell("hclk_flop", "sdfxtp_1", 2, 97)
+    layout.connect("clknet_0_hclk", "hclk_flop", "CLK")
+    layout.connect("scan_en", "hclk_flop", "SCE")
+
     for group, x in ((0, 50), (1, 150)):
         roles = [("flop", "sdfrtp_1"), ("nand", "nand2_1"), ("nor", "nor2_1"), ("mux", "mux2_1"), ("inv", "inv_1"), ("tie", "conb_1")]
-        if bad and group == 1:
+        if fault == "reach" and group == 1:
             roles = [r for r in roles if r[0] != "mux"]
         for offset, (role, master) in enumerate(roles):
             layout.cell("spare_%d_%s" % (group, role), master, x + 12 * offset, 50)
         flop = "spare_%d_flop" % group
-        layout.connect("hclk" if bad and group == 0 else "clknet_0_clk", flop, "CLK")
         layout.connect("scan_en", flop, "SCE")
+        layout.connect("spare_%d_low" % group, "spare_%d_tie" % group, "LO")
         layout.connect("spare_%d_high" % group, "spare_%d_tie" % group, "HI")
-        layout.connect("spare_%d_high" % group if bad else "rst_n", flop, "RESET_B")
-    chain = flops[:5] + ([] if bad else ["spare_0_flop"]) + flops[5:] + ["spare_1_flop"]
-    for index, name in enumerate(chain):
-        layout.connect(previous, name, "SCD")
-        previous = "scan_out[0]" if index == len(chain) - 1 else name + "_q"
-        layout.connect(previous, name, "Q")
+    layout.connect({"clock": "hclk", "domain": "clknet_0_hclk", "leaf": "clk"}.get(fault, "clknet_0_clk"), "spare_0_flop", "CLK")
+    layout.connect({"tied": "core_rst_n", "pin": "rst_n"}.get(fault, "spare_0_high"), "spare_0_flop", "RESET_B")
+    layout.connect("spare_0_low", "spare_0_flop", "D")
+    layout.connect({"gate": "other_clk", "even": "clknet_0_clk"}.get(fault, "gated_clk"), "spare_1_flop", "CLK")
+    layout.connect({"reset": "spare_1_high", "pin": "rst_n", "loop": "loop_a"}.get(fault, "core_rst_n"), "spare_1_flop", "RESET_B")
+    layout.connect({"data": "flop_9_q", "high": "spare_1_high"}.get(fault, "spare_1_low"), "spare_1_flop", "D")
+    if fault == "loop":
+        layout.cell("loop_0", "buf_1", 170, 80)
+        layout.cell("loop_1", "buf_1", 180, 80)
+        layout.connect("loop_b", "loop_0", "A")
+        layout.connect("loop_a", "loop_0", "X")
+        layout.connect("loop_a", "loop_1", "A")
+        layout.connect("loop_b", "loop_1", "X")
+
+    spare_0 = [] if fault in ("chain", "domain", "crossed") else ["spare_0_flop"]
+    chains = [flops[:5] + spare_0 + flops[5:10] + ["spare_1_flop"] + flops[10:],
+              (["spare_0_flop"] if fault in ("domain", "crossed") else []) + ["hclk_flop"]]
+    for index, chain in enumerate(chains):
+        previous = "scan_in[%d]" % index
+        for position, name in enumerate(chain):
+            layout.connect(previous, name, "SCD")
+            previous = "scan_out[%d]" % index if position == len(chain) - 1 else name + "_q"
+            layout.connect(previous, name, "Q")
     return layout
 
 
@@ -205,19 +250,19 @@ def run(command, log):
         return subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=ROOT).returncode
 
 
-def case_spare(work, bad):
-    path = os.path.join(work, "spare_%s.def" % ("bad" if bad else "good"))
-    spare_layout(bad).write(path)
-    return [sys.executable, os.path.join(ROOT, "scripts", "spare_coverage.py"), "--chains", "1", path]
+def case_spare(work, fault=None):
+    path = os.path.join(work, "spare_%s.def" % (fault or "good"))
+    spare_layout(fault).write(path)
+    return [sys.executable, os.path.join(ROOT, "scripts", "spare_coverage.py"), "--chains", "2", path]
 
 
 def case_spare_cut(work):
     whole = os.path.join(work, "spare_good.def")
     cut = os.path.join(work, "spare_cut.def")
-    spare_layout(False).write(whole)
+    spare_layout().write(whole)
     text = open(whole).read()
     open(cut, "w").write(text[:text.index("END NETS") - 200])
-    return [sys.executable, os.path.join(ROOT, "scripts", "spare_coverage.py"), "--chains", "1", cut]
+    return [sys.executable, os.path.join(ROOT, "scripts", "spare_coverage.py"), "--chains", "2", cut]
 
 
 def case_timing(work, bad, target):
@@ -275,9 +320,22 @@ def main():
 
     # name, command, expected exit (0 or "fail"), a line that the output must hold
     cases = [
-        ("spare coverage, good", case_spare(work, False), 0, r"spare coverage: 9 of 9 met, 0 not applicable"),
-        ("spare coverage, bad", case_spare(work, True), 1, r"farthest cell from a group um .*MISS"),
+        ("spare coverage, good", case_spare(work), 0, r"spare coverage: 11 of 11 met, 0 not applicable"),
+        ("spare coverage, even", case_spare(work, "even"), 0, r"spare coverage: 11 of 11 met, 0 not applicable"),
+        ("spare coverage, reach", case_spare(work, "reach"), 1, r"farthest cell from a group um .*MISS"),
+        ("spare coverage, clock", case_spare(work, "clock"), 1, r"chains within one clock domain +1 of 2 .*MISS"),
+        ("spare coverage, leaf", case_spare(work, "leaf"), 1, r"on a leaf of the tree +1 of 2 .*MISS"),
+        ("spare coverage, domain", case_spare(work, "domain"), 1, r"on a chain of that clock +1 of 2 .*MISS"),
+        ("spare coverage, crossed", case_spare(work, "crossed"), 1, r"on a chain of that clock +1 of 2 .*MISS"),
+        ("spare coverage, gate", case_spare(work, "gate"), 1, r"neighbours' clock net +1 of 2 .*MISS"),
+        ("spare coverage, chain", case_spare(work, "chain"), 1, r"on a chain of that clock +1 of 2 .*MISS"),
+        ("spare coverage, reset", case_spare(work, "reset"), 1, r"neighbours' reset +1 of 2 .*MISS"),
+        ("spare coverage, tied", case_spare(work, "tied"), 1, r"neighbours' reset +1 of 2 .*MISS"),
+        ("spare coverage, pin", case_spare(work, "pin"), 1, r"neighbours' reset +0 of 2 .*MISS"),
+        ("spare coverage, data", case_spare(work, "data"), 1, r"data tied low +1 of 2 .*MISS"),
+        ("spare coverage, high", case_spare(work, "high"), 1, r"data tied low +1 of 2 .*MISS"),
         ("spare coverage, cut DEF", case_spare_cut(work), 2, r"cannot read the inputs"),
+        ("spare coverage, buffer loop", case_spare(work, "loop"), 2, r"cannot read the inputs: no source found for spare_1_flop/RESET_B"),
         ("cs clear, good", case_timing(work, False, "cs-clear-ss_100C_1v60"), 0, r"cs clear check: met"),
         ("cs clear, bad", case_timing(work, True, "cs-clear-ss_100C_1v60"), "fail", r"MISS clear after the last edge \(hold\)"),
         ("sck insertion, good", case_timing(work, False, "sck-insertion-ss_100C_1v60"), 0, r"sck insertion: met"),
