@@ -11,7 +11,7 @@ include tools/equiv.mk
 include tools/checks.mk
 include scripts/checks.mk
 
-.PHONY: all ci check-model check-cases unit bench early floorplan-check route-gate signoff clean
+.PHONY: all ci check-model check-cases unit bench early floorplan-check floorplan-check-test route-gate signoff clean
 
 all: final layout-picture routed-picture
 
@@ -51,6 +51,9 @@ early: place
 floorplan-check: place
 	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk $(LAYOUT_DIR)/placed.def
 
+floorplan-check-test:
+	$(PYTHON) tests/check_floorplan/run_test.py
+
 # Constraints, macros, supplies, routing and slack of the routed layout. Misses that
 # signoff/pending lists do not fail it.
 route-gate: final
@@ -58,7 +61,7 @@ route-gate: final
 	    --out $(BUILD)/signoff/route
 
 # CONTINUOUS INTEGRATION
-ci: check-model check-cases unit checks-test xcheck bench place early floorplan-check final route-gate equiv equiv-selftest
+ci: check-model check-cases unit checks-test floorplan-check-test xcheck bench place early floorplan-check final route-gate equiv equiv-selftest
 
 # FULL SIGN-OFF
 signoff: final
