@@ -302,12 +302,14 @@ module host_cmd_decoder (
   end
 
   // PERSISTENT REGISTERS
+  // Held while the delayed clear is high. An edge 7 ns after CS# rises can come before the clear has
+  // settled through the per-command flops, and their decode must not reach these registers then.
   always_ff @(posedge host_sck or negedge rst_n) begin
     if (!rst_n) begin
       io_mode <= MODE_X1;
       issued_count <= '0;
       crnr <= 1'b0;
-    end else begin
+    end else if (!cs_clear) begin
       if (io_mode_write) begin
         io_mode <= byte_in[1:0];
       end

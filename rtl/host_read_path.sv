@@ -58,6 +58,7 @@ module host_read_path (
   logic       select_edge;
   logic       sram_launch;
   logic       miss_select;       // miss fetched for the coming wrap edge
+  logic       switched;
 
   always_comb begin
     case (io_mode)
@@ -145,7 +146,7 @@ module host_read_path (
       fill_rest <= 1'b0;
       fill_byte <= 1'b0;
       csb <= 3'b111;
-      page_switch <= 1'b0;
+      switched <= 1'b0;
       miss_select <= 1'b0;
       crnr_set <= 1'b0;
       select <= '0;
@@ -165,7 +166,7 @@ module host_read_path (
       select_edge <= fetch;
       sram_launch <= select_edge;
 
-      page_switch <= fetch && switch_next;
+      switched <= fetch && switch_next;
       // CRNR follows the missed byte to its launch, so that a command cut
       // before the wrap edge leaves it clear.
       miss_select <= fetch && miss_next;
@@ -187,7 +188,11 @@ module host_read_path (
     end
   end
 
-  assign sram_csb = csb;
+  // The page-done count and the macros' read strobes see the delayed clear directly, so that an edge
+  // 7 ns after CS# rises neither counts a switch nor starts a read while the clear is still reaching
+  // the flops above.
+  assign page_switch = switched && !cs_clear;
+  assign sram_csb = csb | {3{cs_clear}};
   assign sram_addr_512 = column[10:2];
   assign sram_addr_256 = column[9:2];
 

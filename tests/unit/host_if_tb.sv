@@ -348,6 +348,174 @@ module host_if_tb;
     end
   end
 
+  // LATE CLEAR
+  // At the slow corner the clear resets the per-command flops close to 7 ns after CS# rises, behind
+  // the delay cells and its own buffer tree, so an edge 7 ns after the rise can still find them
+  // holding the command's state. The edges of high_edges() force such state onto the flops which
+  // feed the kept registers: the state after the last edge first, then random state.
+  typedef struct packed {
+    logic [2:0]  phase;
+    logic [2:0]  bit_count;
+    logic [6:0]  shift_in;
+    logic [7:0]  opcode;
+    logic [1:0]  address_left;
+    logic [15:0] address;
+    logic [3:0]  dummy_count;
+    logic        is_read;
+    logic        is_set_feature;
+    logic        is_load;
+    logic        is_load_random;
+    logic        is_busy_making;
+    logic        crnr_set;
+    logic        switched;
+    logic [2:0]  csb;
+  } cleared_t;
+
+  cleared_t last_state;
+  cleared_t forced;
+
+  function automatic cleared_t cleared_state();
+    return {dut.u_decoder.phase, dut.u_decoder.bit_count, dut.u_decoder.shift_in, dut.u_decoder.opcode,
+            dut.u_decoder.address_left, dut.u_decoder.address, dut.u_decoder.dummy_count, dut.u_decoder.is_read,
+            dut.u_decoder.is_set_feature, dut.u_decoder.is_load, dut.u_decoder.is_load_random,
+            dut.u_decoder.is_busy_making, dut.u_read_path.crnr_set, dut.u_read_path.switched, dut.u_read_path.csb};
+  endfunction
+
+  always @(posedge host_sck) begin
+    if (!dut.cs_clear) begin
+      #0.2;
+      last_state = cleared_state();
+    end
+  end
+
+  always @(negedge dut.cs_clear) begin
+    last_state = cleared_state();
+  end
+
+  task automatic force_cleared(input cleared_t state);
+    forced = state;
+    force dut.u_decoder.phase = type(dut.u_decoder.phase)'(forced.phase);
+    force dut.u_decoder.bit_count = forced.bit_count;
+    force dut.u_decoder.shift_in = forced.shift_in;
+    force dut.u_decoder.opcode = forced.opcode;
+    force dut.u_decoder.address_left = forced.address_left;
+    force dut.u_decoder.address = forced.address;
+    force dut.u_decoder.dummy_count = forced.dummy_count;
+    force dut.u_decoder.is_read = forced.is_read;
+    force dut.u_decoder.is_set_feature = forced.is_set_feature;
+    force dut.u_decoder.is_load = forced.is_load;
+    force dut.u_decoder.is_load_random = forced.is_load_random;
+    force dut.u_decoder.is_busy_making = forced.is_busy_making;
+    force dut.u_read_path.crnr_set = forced.crnr_set;
+    force dut.u_read_path.switched = forced.switched;
+    force dut.u_read_path.csb = forced.csb;
+  endtask
+
+  // The flops keep the forced state until the next edge, which high_edges() leaves unforced.
+  task automatic release_cleared();
+    release dut.u_decoder.phase;
+    release dut.u_decoder.bit_count;
+    release dut.u_decoder.shift_in;
+    release dut.u_decoder.opcode;
+    release dut.u_decoder.address_left;
+    release dut.u_decoder.address;
+    release dut.u_decoder.dummy_count;
+    release dut.u_decoder.is_read;
+    release dut.u_decoder.is_set_feature;
+    release dut.u_decoder.is_load;
+    release dut.u_decoder.is_load_random;
+    release dut.u_decoder.is_busy_making;
+    release dut.u_read_path.crnr_set;
+    release dut.u_read_path.switched;
+    release dut.u_read_path.csb;
+  endtask
+
+  // Stimulus reached at the edges that find the last state, from the decode that the clear must mask
+  int stale_edges = 0;
+  int stale_count_edges = 0;
+  int stale_mode_edges = 0;
+  int stale_crnr_edges = 0;
+  int stale_switch_edges = 0;
+  int stale_read_edges = 0;
+
+  task automatic count_stimulus();
+    if (dut.u_decoder.last_address_edge && dut.u_decoder.is_busy_making) stale_count_edges++;
+    if (dut.u_decoder.io_mode_write) stale_mode_edges++;
+    if (dut.u_decoder.crnr_set || (dut.u_decoder.last_address_edge && dut.u_decoder.opcode == 8'h13)) stale_crnr_edges++;
+    if (dut.u_read_path.switched) stale_switch_edges++;
+    if (dut.u_read_path.csb != 3'b111) stale_read_edges++;
+  endtask
+
+  // KEPT REGISTERS WHILE THE CLEAR IS HIGH
+  // No SCK flop that the clear leaves alone may change on an edge while cs_clear is high, and no
+  // port-1 read may start. The free FIFO slot at the write pointer is left out, because it takes
+  // data on every edge and is read only after a push has moved the pointer past it.
+  typedef struct packed {
+    logic [3:0] issued_count;
+    logic [1:0] io_mode;
+    logic       crnr;
+    logic [2:0] cmd_wr_bin;
+    logic [2:0] cmd_wr_gray;
+    logic [4:0] load_wr_bin;
+    logic [4:0] load_wr_gray;
+    logic [1:0] page_bin;
+    logic [1:0] page_gray;
+  } kept_t;
+
+  function automatic kept_t kept_state();
+    return {dut.u_decoder.issued_count, dut.u_decoder.io_mode, dut.u_decoder.crnr, dut.u_cmd_fifo.wr_bin,
+            dut.u_cmd_fifo.wr_gray, dut.u_load_fifo.wr_bin, dut.u_load_fifo.wr_gray, dut.u_page_done.src_bin,
+            dut.u_page_done.src_gray};
+  endfunction
+
+  function automatic string kept_changes(input kept_t was, input kept_t now);
+    string names;
+    names = "";
+    if (now.issued_count !== was.issued_count) names = {names, " issued_count"};
+    if (now.io_mode !== was.io_mode) names = {names, " io_mode"};
+    if (now.crnr !== was.crnr) names = {names, " crnr"};
+    if ({now.cmd_wr_bin, now.cmd_wr_gray} !== {was.cmd_wr_bin, was.cmd_wr_gray}) names = {names, " cmd_fifo.wr"};
+    if ({now.load_wr_bin, now.load_wr_gray} !== {was.load_wr_bin, was.load_wr_gray}) names = {names, " load_fifo.wr"};
+    if ({now.page_bin, now.page_gray} !== {was.page_bin, was.page_gray}) names = {names, " page_done.src"};
+    return names;
+  endfunction
+
+  kept_t       kept_before;
+  logic [39:0] cmd_words_before [4];
+  logic [14:0] load_words_before [16];
+  bit          kept_sampled = 0;
+  int          masked_edges = 0;
+
+  always @(negedge host_sck) begin
+    kept_before = kept_state();
+    cmd_words_before = dut.u_cmd_fifo.mem;
+    load_words_before = dut.u_load_fifo.mem;
+    kept_sampled = 1;
+  end
+
+  always @(posedge host_sck) begin
+    if (dut.cs_clear === 1'b1 && kept_sampled) begin
+      masked_edges++;
+      if (sram_csb !== 3'b111) begin
+        fail($sformatf("port-1 read started (csb %03b) on an edge while the clear is high", sram_csb));
+      end
+      #0.1;
+      if (kept_state() !== kept_before) begin
+        fail($sformatf("kept registers changed on an edge while the clear is high:%s", kept_changes(kept_before, kept_state())));
+      end
+      for (int i = 0; i < 4; i++) begin
+        if (i != int'(dut.u_cmd_fifo.wr_bin[1:0]) && dut.u_cmd_fifo.mem[i] !== cmd_words_before[i]) begin
+          fail($sformatf("command FIFO word %0d changed on an edge while the clear is high", i));
+        end
+      end
+      for (int i = 0; i < 16; i++) begin
+        if (i != int'(dut.u_load_fifo.wr_bin[3:0]) && dut.u_load_fifo.mem[i] !== load_words_before[i]) begin
+          fail($sformatf("load FIFO word %0d changed on an edge while the clear is high", i));
+        end
+      end
+    end
+  end
+
   // SPI HOST
   int         edge_count;
   logic [7:0] sample_out [MAX_EDGES];
@@ -421,6 +589,53 @@ module host_if_tb;
     end
     host_dq_in = 8'h00;
     #(CS_HIGH);
+  endtask
+
+  // Raises CS# and clocks four edges while it is high, with dq on the inputs. The first three find the
+  // clear late (the last state, then random state), and the fourth lets it reset the flops.
+  task automatic high_edges(input logic [7:0] dq);
+    cleared_t    state;
+    logic [63:0] noise;
+    #(CS_HOLD);
+    host_cs_n = 1'b1;
+    host_dq_in = dq;
+    for (int e = 0; e < 4; e++) begin
+      #(SCK_HALF - 1.0);
+      if (e < 3) begin
+        noise = {$urandom, $urandom};
+        state = (e == 0) ? last_state : noise[$bits(cleared_t)-1:0];
+        force_cleared(state);
+        #0.5;
+        if (e == 0) begin
+          count_stimulus();
+        end
+        stale_edges++;
+        #0.5;
+      end else begin
+        #1;
+      end
+      host_sck = 1'b1;
+      #1;
+      if (e < 3) begin
+        release_cleared();
+      end
+      #(SCK_HALF - 1.0);
+      host_sck = 1'b0;
+    end
+    host_dq_in = 8'h00;
+    #(CS_HIGH);
+  endtask
+
+  // Sends send[0 .. count-1], clocks to the given edge with DQ input low, and ends with high_edges().
+  task automatic transfer_cut(input int mode, input int count, input int edges, input logic [7:0] high_dq);
+    cs_low();
+    for (int i = 0; i < count; i++) begin
+      send_byte(mode, send[i]);
+    end
+    while (edge_count < edges) begin
+      sck_cycle(8'h00);
+    end
+    high_edges(high_dq);
   endtask
 
   // Sends send[0 .. count-1], then clocks extra edges with DQ input low.
@@ -943,6 +1158,115 @@ module host_if_tb;
     simple(mode, 8'hFF);
     wait_ready(mode);
 
+    // x8: SCK edges while CS# is high, after commands cut in every phase
+    send[0] = 8'h06;
+    transfer_cut(mode, 1, 1, 8'h13);
+    expect_cmd(8'h06, 24'h0, 8'h00);
+    transfer_cut(mode, 0, 0, 8'h06);
+    expect_no_cmd("CS# pulse with edges while high");
+    send[0] = 8'h13;
+    send[1] = 8'h00;
+    send[2] = 8'h00;
+    transfer_cut(mode, 3, 3, 8'h44);
+    expect_no_cmd("13h cut before its last address byte");
+    expect_status(mode, 8'h01, 8'h00, "OIP after 13h cut before its last address byte");
+    send[0] = 8'h13;
+    send[1] = 8'h00;
+    send[2] = 8'h00;
+    send[3] = 8'h45;
+    transfer_cut(mode, 4, 4, 8'h46);
+    expect_cmd(8'h13, 24'h000045, 8'h00);
+    wait_ready(mode);
+    send[0] = 8'h1F;
+    send[1] = 8'hD0;
+    transfer_cut(mode, 2, 2, 8'h01);
+    expect_no_cmd("1Fh D0h cut before its data");
+    get_feature(mode, 8'hD0, 1, value);
+    check_byte("I/O mode after 1Fh D0h cut before its data", value, 8'h02);
+    send[0] = 8'h1F;
+    send[1] = 8'hD0;
+    send[2] = 8'h02;
+    transfer_cut(mode, 3, 3, 8'h00);
+    expect_cmd(8'h1F, 24'h0000D0, 8'h02);
+    send[0] = 8'h02;
+    send[1] = 8'h00;
+    send[2] = 8'h0A;
+    send[3] = 8'h11;
+    send[4] = 8'h22;
+    transfer_cut(mode, 5, 5, 8'h5A);
+    expect_cmd(8'h02, 24'h00000A, 8'h00);
+    expect_load(2'b01, 13'h000A);
+    expect_load(2'b11, 13'h0011);
+    expect_load(2'b11, 13'h0022);
+    #200;
+    if (load_count != load_expected) begin
+      fail($sformatf("%0d load entries from edges while CS# is high", load_count - load_expected));
+      load_expected = load_count;
+    end
+    send[0] = 8'h0B;
+    send[1] = 8'h00;
+    send[2] = 8'h00;
+    transfer_cut(mode, 3, 3, 8'h00);
+    expect_no_cmd("0Bh cut before its busy test edge");
+    send[0] = 8'h0B;
+    send[1] = 8'h00;
+    send[2] = 8'h10;
+    transfer_cut(mode, 3, 14, 8'hA5);
+    expect_cmd(8'h0B, 24'h000010, 8'h00);
+    send[0] = 8'h0F;
+    send[1] = 8'hC0;
+    transfer_cut(mode, 2, 6, 8'h9F);
+    expect_no_cmd("0Fh cut in its output");
+
+    // x8: continuous reads cut around the wrap, and 13h cut with CRNR set
+    set_feature(mode, 8'hB0, 8'h01);
+    #200;
+    slow_array = 1;
+    row_command(mode, 8'h13, 24'h00_0202);
+    wait_ready(mode);
+    expected_buffer = host_buffer;
+    send[0] = 8'h0B;
+    send[1] = 8'h10;
+    send[2] = 8'hFE;
+    transfer_cut(mode, 3, 12, 8'h00);
+    expect_cmd(8'h0B, 24'h0010FE, 8'h00);
+    expect_status(mode, 8'h40, 8'h00, "CRNR after a read cut before its missed wrap edge");
+    read_cache(mode, 8'h0B, 4350, 4, expected_buffer, 1'b1);
+    expect_status(mode, 8'h40, 8'h40, "CRNR after a missed wrap");
+    send[0] = 8'h13;
+    send[1] = 8'h00;
+    send[2] = 8'h02;
+    transfer_cut(mode, 3, 3, 8'h03);
+    expect_no_cmd("13h cut with CRNR set");
+    expect_status(mode, 8'h41, 8'h40, "CRNR and OIP after 13h cut before its last address byte");
+    slow_array = 0;
+    row_command(mode, 8'h13, 24'h00_0203);
+    expect_status(mode, 8'h41, 8'h01, "CRNR cleared by 13h");
+    wait_ready(mode);
+    expected_buffer = host_buffer;
+    pages_before = page_done_count;
+    send[0] = 8'h0B;
+    send[1] = 8'h10;
+    send[2] = 8'hF4;
+    cs_low();
+    for (int i = 0; i < 3; i++) begin
+      send_byte(mode, send[i]);
+    end
+    repeat (12) sck_cycle(8'h00);
+    #(PREFETCH_CYCLES * 10 + 300);
+    repeat (6) sck_cycle(8'h00);
+    high_edges(8'h00);
+    expect_cmd(8'h0B, 24'h0010F4, 8'h00);
+    #200;
+    if (page_done_count != pages_before) begin
+      fail("page done sent for a read cut between its switching fetch and the wrap edge");
+    end
+    set_feature(mode, 8'hB0, 8'h00);
+    if (stale_count_edges == 0 || stale_mode_edges == 0 || stale_crnr_edges == 0 || stale_switch_edges == 0 || stale_read_edges == 0) begin
+      fail($sformatf("late-clear stimulus missed a kept register: busy count %0d, I/O mode %0d, CRNR %0d, page switch %0d, read %0d",
+                     stale_count_edges, stale_mode_edges, stale_crnr_edges, stale_switch_edges, stale_read_edges));
+    end
+
     // x8 back to x1 in one edge-pair
     set_feature(mode, 8'hD0, 8'h00);
     mode = MODE_X1;
@@ -972,6 +1296,8 @@ module host_if_tb;
 
     #500;
     if (errors == 0) begin
+      $display("late clear: %0d forced edges (busy count %0d, I/O mode %0d, CRNR %0d, page switch %0d, read %0d), %0d edges checked with the clear high",
+               stale_edges, stale_count_edges, stale_mode_edges, stale_crnr_edges, stale_switch_edges, stale_read_edges, masked_edges);
       $display("PASS host_if_tb: %0d commands and %0d load entries checked at the core, %0d torn status samples", cmd_expected, load_expected, torn_samples);
     end else begin
       $fatal(1, "FAIL host_if_tb: %0d errors", errors);
