@@ -47,3 +47,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SNC_SDC)
 repair_timing_helper
 detailed_placement
+
+# SPARE FLOPS
+# Legalization after the tree moves cells by a few sites, which can change a spare flop's nearest
+# neighbours. Its clock then follows theirs onto a leaf of the tree.
+source [file join [file dirname [info script]] spare_connect.tcl]
