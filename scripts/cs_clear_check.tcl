@@ -109,9 +109,22 @@ foreach entry [clear_paths max] {
 
 # GATED KEPT FLOPS
 # A kept flop counts as gated when holding the end of the delay chain at 1 (with test_mode at 0 from
-# the functional mode) blocks every path from the cleared flops into it, and it is then timed on the
-# direct path from the clear.
+# the functional mode) blocks every path from the cleared flops into it, or when it is one of the
+# registers below, and it is then timed on the direct path from the clear.
 # Reset-arc paths into a gated flop are false: host_if_tb asserts that no kept register changes while the clear is high.
+# The list is that assertion's. Constant propagation alone misses gating that synthesis folds into
+# reconvergent logic (crnr and load_fifo.wr_gray[4] on routing run int2).
+set asserted_patterns {
+    u_host.u_decoder.issued_count* u_host.u_decoder.io_mode* u_host.u_decoder.crnr$*
+    u_host.u_cmd_fifo.wr_bin* u_host.u_cmd_fifo.wr_gray* u_host.u_load_fifo.wr_bin* u_host.u_load_fifo.wr_gray*
+    u_host.u_page_done.src_bin* u_host.u_page_done.src_gray*
+}
+proc asserted {name} {
+    foreach pattern $::asserted_patterns {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}
 set chain_end {}
 foreach cell $chain_cells {
     set inst [$block findInst [lindex $cell 0]]
@@ -148,11 +161,11 @@ set gated {}
 set ungated {}
 foreach entry $through_reset {
     set name [lindex $entry 1]
-    if {[llength $chain_end] == 1 && ![dict exists $sensitized $name]} {
+    if {[llength $chain_end] == 1 && (![dict exists $sensitized $name] || [asserted $name])} {
         if {[dict exists $direct $name]} {
             lappend setup [lreplace $entry 0 0 [dict get $direct $name]]
         } else {
-            lappend misses "$name is blocked by the clear but has no direct path from it"
+            lappend misses "$name counts as gated by the clear but has no direct path from it"
         }
         lappend gated $entry
     } else {
