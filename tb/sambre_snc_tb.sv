@@ -1315,6 +1315,21 @@ module sambre_snc_tb;
     expect_status(8'h0B, {4'h0, fail_program, 3'b000}, {label, " status"});
   endtask
 
+  // A HOST page programmed back: its columns in stream order, with count bytes of tx_bytes
+  // loaded from column.
+  task automatic check_copy_back(input int slot, input int column, input int count, input string label);
+    int offset;
+    logic [7:0] expected, actual;
+    if (captured_count != BEATS) fail($sformatf("%s: %0d write beats, expected %0d", label, captured_count, BEATS));
+    for (int current = 0; current < PAGE_BYTES; current++) begin
+      expected = (current >= column && current < column + count) ? tx_bytes[current - column] : page_byte(slot, current);
+      offset = stream_offset(current);
+      actual = (offset % 2 == 0) ? captured[offset / 2][7:0] : captured[offset / 2][15:8];
+      if (actual != expected)
+        fail($sformatf("%s: column %0d of %s written as %02h, expected %02h", label, current, slot_name(slot), actual, expected));
+    end
+  endtask
+
   // Wait until the array is the given number of beats into a read or a program.
   task automatic wait_array_beats(input int state, input int beats, input string label);
     int cycles;
@@ -1377,6 +1392,9 @@ module sambre_snc_tb;
   // RUN: PROGRAM
   task automatic run_program();
     int plain_row, remapped_row;
+    int cases [$];
+    int row, column;
+    logic [7:0] expected;
     power_up();
     set_mode(MODE_X8);
     plain_row = 3*64 + 5;
@@ -1525,6 +1543,46 @@ module sambre_snc_tb;
     check_page(SLOT_PAGE_ERR16, "page read while a buffer clears");
     expect_no_command("buffer 2");
     note("02h and 84h right after 13h, program, then two 13h close together: loads, stream and corrections match");
+
+    // Copy-back after a cancelled continuous read
+    // After rst_n the first 13h takes clean buffer 1 and its prefetch takes buffer 0, which is
+    // still being cleared. The second 13h takes buffer 0 and its prefetch buffer 1, so each of
+    // the two is HOST once while the other holds the READY page. The 84h ends the continuous
+    // read there, and the 10h must program the HOST page with the 84h bytes in its unprotected
+    // spare.
+    core_reset_pulse(RST_MIN_CYCLES);
+    wait_ready(CLEAR_MAX_CYCLES * clk_period + 2000.0);
+    set_mode(MODE_X8);
+    set_feature(FEATURE_CONFIG, 8'h01);
+    cases = '{SLOT_PAGE_ERR16, SLOT_PAGE_CLEAN};
+    foreach (cases[index]) begin
+      row = 6*64 + 4*index;
+      column = (index == 0) ? PAGE_BYTES - 128 : PAGE_BYTES - 8;
+      array_place(row + 1, SLOT_PAGE_SPARE);
+      wait_array_idle();
+      log_clear();
+      page_read(row, cases[index], $sformatf("copy-back %0d page", index));
+      wait_array_idle();
+      clk_wait(READY_AFTER_LAST_BEAT);
+      expect_command(0, physical_row(row + 1), $sformatf("copy-back %0d prefetch", index));
+      for (int position = 0; position < 8; position++) tx_bytes[position] = random_word();
+      program_load(OP_RANDOM_LOAD, column, 0, 8);
+      #(T_STATUS);
+      read_cache(OP_READ_CACHE, column - 8, 16, 1'b1);
+      for (int position = 0; position < 16; position++) begin
+        expected = (position < 8) ? page_byte(cases[index], column - 8 + position) : tx_bytes[position - 8];
+        check(rx_bytes[position] == expected, $sformatf("copy-back %0d: column %0d reads %02h after 84h, expected %02h",
+                                                        index, column - 8 + position, rx_bytes[position], expected));
+      end
+      spi_command(OP_WRITE_ENABLE);
+      row_command(OP_PROGRAM_EXECUTE, row + 2);
+      wait_ready(150000.0);
+      expect_command(1, physical_row(row + 2), $sformatf("copy-back %0d program", index));
+      check_copy_back(cases[index], column, 8, $sformatf("copy-back %0d", index));
+      expect_status(8'h0F, 8'h00, $sformatf("copy-back %0d status", index));
+      expect_no_command($sformatf("copy-back %0d", index));
+    end
+    note("13h with CONT 1, 84h into the spare with the next page READY, 10h: HOST pages from buffers 1 and 0 programmed");
   endtask
 
   // RUN: PAGE READ
