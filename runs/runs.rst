@@ -89,3 +89,27 @@ column gives the title of the run's record in this folder.
      - -
      - -
      - First routing
+   * - 55% outline, three rows (A6)
+     - global route
+     - placed clk +0.53
+     - -
+     - 75,329
+     - -
+     - -
+     - Fixed outline at 55% starting utilization
+   * - 55% outline, rearranged rows (E10; E6-like through detailed routing)
+     - global route; detailed route stopped
+     - placed clk +1.10
+     - -
+     - 34,694; 34,845
+     - 5,741
+     - -
+     - Fixed outline at 55% starting utilization
+   * - 55% outline, columns (c13)
+     - global route
+     - placed clk -0.97
+     - -
+     - 62,967
+     - -
+     - -
+     - Fixed outline at 55% starting utilization
