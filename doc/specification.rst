@@ -867,12 +867,15 @@ column beside the port-0 corners of the rows.
 Outline
 ~~~~~~~
 
-The outline is a 3:2 rectangle, 2,570 x 1,713 um (4.40 mm2), and is fixed at RTL freeze
-from a starting utilization of 55%. Utilization counts the standard-cell area with scan,
-spare and tap cells, before the clock tree and repair, over the core less the macros and
-their halos. The rule has not been applied yet, so every layout run so far uses this
-first outline. The core holds 625 rows of 5,562 sites, from (5.52, 5.44) to (2,564.04,
-1,705.44) um, and the margin outside it keeps the cells clear of the pins.
+The outline is a 3:2 rectangle, fixed at RTL freeze from a starting utilization of 55%.
+Utilization counts the standard-cell area with scan, spare and tap cells, before the clock
+tree and repair, over the core less the macros and their halos. On the frozen netlist that
+rule gives a die of 2,409 x 1,606 um (3,868,854 um2), derived in the run record "Fixed
+outline at 55% starting utilization". None of three macro arrangements routed at that size,
+so the layout keeps the first outline, 2,570 x 1,713 um (4.40 mm2), at 40.1% starting
+utilization, and the 55% outline stands as a missed target. The core holds 625 rows of 5,562
+sites, from (5.52, 5.44) to (2,564.04, 1,705.44) um, and the margin outside it keeps the
+cells clear of the pins.
 
 .. list-table::
    :header-rows: 1
@@ -895,9 +898,10 @@ first outline. The core holds 625 rows of 5,562 sites, from (5.52, 5.44) to (2,5
      - 1,713 um
    * - Core less the macros and their 10 um halos, 4.349 - 3 x (2 x 0.307 + 0.209)
      - 1.88 mm2, 1.04 mm2 of cells at 55%
+   * - Cells with scan, spare and tap cells on the frozen netlist
+     - 0.755 mm2, 40.1%
 
-The bands, rows and channels take the whole height. If the 55% rule gives a smaller
-outline, the macros are rearranged or rotated and the rule stands.
+The bands, rows and channels take the whole height.
 
 Macro rows
 ~~~~~~~~~~
