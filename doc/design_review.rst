@@ -117,8 +117,11 @@ Bench runs are named by their plusargs (``+test=NAME``). Layout runs are recorde
        too small, the macros are rearranged or rotated and the rule is kept.
      - Placed run (``runs/``) at the frozen outline, with global-route overflow. Runs 27
        and f2 fit the rows in the first outline and route with no violations (record
-       "First routing: congestion at global route"). The 55% outline is not yet
-       derived, planned.
+       "First routing: congestion at global route"). The 55% outline is 2,409 x 1,606 um
+       (3.87 mm2), below 3.98 mm2. Three rows, rearranged rows and columns were placed
+       and globally routed at it, and none routed (best 34,694 tracks over, 5,741 router
+       violations; record "Fixed outline at 55% starting utilization"). Open: the layout
+       keeps the first outline.
    * - R10
      - medium
      - The throughput check divided the page time after the last beat by the
