@@ -3,8 +3,9 @@
 #   place            floorplan, scan, spares, placement, placed DEF and timing
 #   route            through detailed routing
 #   final            through the GDS, with final.def and final.gds
+#   eco              electrical and timing repair on the routed database, with eco.def and eco.gds
 #   layout-picture   PNG of the placed design
-#   routed-picture   PNG of the routed design with its signal wires
+#   routed-picture   PNG of the repaired routed design with its signal wires
 #   congestion-picture  PNG of cell density and global-routing overflow, with overflow by zone
 #   layout-STEP      one stage of the layout flow (floorplan, place, cts, ...)
 # VARIABLES
@@ -79,6 +80,33 @@ final: route
 	    $(LAYPNR) -exit $(PROJECT)/flow/write_def.tcl > $(LAYOUT_DIR)/write_final_def.log 2>&1
 	cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_DIR)/final.gds
 
+# ECO
+# Repair on the routed database, then the GDS of the result through the flow's own report and
+# merge steps under a variant of its own.
+ECO_RESULTS := $(LAYOUT_DIR)/results/sky130hd/sambre_snc/eco
+ORFS_ECO := env -u SIGNOFF_MODE $(MAKE) -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(LAYOUT_DIR) FLOW_VARIANT=eco \
+    SNC_BUILD=$(abspath $(BUILD)) SNC_NETLIST=$(abspath $(NETLIST)) \
+    OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(LAYOUT_CORES)
+
+eco: $(LAYOUT_DIR)/eco.gds
+
+$(LAYOUT_RESULTS)/6_final.odb: | final ;
+
+$(LAYOUT_DIR)/eco.def: $(LAYOUT_RESULTS)/6_final.odb $(SDC) $(PROJECT)/flow/eco_repair.tcl $(PROJECT)/flow/global_route.tcl
+	env -u SIGNOFF_MODE TMPDIR=/tmp SNC_DB=$(LAYOUT_RESULTS)/6_final.odb SNC_SDC=$(SDC) \
+	    SNC_BUILD=$(abspath $(BUILD)) SNC_OUT=$(LAYOUT_DIR)/eco PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+	    $(LAYPNR) -threads $(LAYOUT_CORES) -exit $(PROJECT)/flow/eco_repair.tcl > $(LAYOUT_DIR)/eco.log 2>&1
+
+$(LAYOUT_DIR)/eco.gds: $(LAYOUT_DIR)/eco.def
+	rm -rf $(ECO_RESULTS) $(LAYOUT_DIR)/logs/sky130hd/sambre_snc/eco $(LAYOUT_DIR)/reports/sky130hd/sambre_snc/eco \
+	    $(LAYOUT_DIR)/objects/sky130hd/sambre_snc/eco
+	mkdir -p $(ECO_RESULTS)
+	cp $(LAYOUT_DIR)/eco.odb $(ECO_RESULTS)/6_1_fill.odb
+	cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS_ECO) do-6_report do-gds > $(LAYOUT_DIR)/eco_gds.log 2>&1
+	cp $(ECO_RESULTS)/6_final.gds $@
+
 layout-picture: $(LAYOUT_DIR)/placed.png
 
 $(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/placed.def $(PROJECT)/flow/picture.tcl
@@ -88,12 +116,10 @@ $(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/placed.def $(PROJECT)/flow/picture.tcl
 
 routed-picture: $(LAYOUT_DIR)/routed.png
 
-$(LAYOUT_DIR)/routed.png: $(LAYOUT_DIR)/final.def $(PROJECT)/flow/picture.tcl
+$(LAYOUT_DIR)/routed.png: $(LAYOUT_DIR)/eco.def $(PROJECT)/flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen SNC_DEF=$< SNC_IMAGE=$@ SNC_BUILD=$(abspath $(BUILD)) SNC_WIRES=1 \
 	    PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
 	    $(OPENROAD) -no_init -exit $(PROJECT)/flow/picture.tcl > $(LAYOUT_DIR)/routed_picture.log 2>&1
-
-$(LAYOUT_DIR)/final.def: final
 
 congestion-picture: $(LAYOUT_DIR)/congestion.png
 
@@ -105,4 +131,4 @@ $(LAYOUT_DIR)/congestion.png: $(LAYOUT_RESULTS)/4_cts.odb $(PROJECT)/flow/conges
 	    $(foreach lef,$(wildcard $(abspath $(BUILD))/views/*.lef),--lef $(lef)) \
 	    --image $@ > $(LAYOUT_DIR)/congestion_zones.txt
 
-.PHONY: synth place route final layout-picture routed-picture congestion-picture
+.PHONY: synth place route final eco layout-picture routed-picture congestion-picture
