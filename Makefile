@@ -13,7 +13,7 @@ include scripts/checks.mk
 
 .PHONY: all ci check-model check-cases unit bench early floorplan-check floorplan-check-test route-gate signoff clean
 
-all: final layout-picture routed-picture
+all: eco layout-picture routed-picture
 
 # MODEL
 check-model:
@@ -54,17 +54,17 @@ floorplan-check: place
 floorplan-check-test:
 	$(PYTHON) tests/check_floorplan/run_test.py
 
-# Constraints, macros, supplies, routing and slack of the routed layout. Misses that
-# signoff/pending lists do not fail it.
+# Constraints, macros, supplies, routing and slack of the routed layout before the ECO. Misses
+# that signoff/pending lists do not fail it.
 route-gate: final
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only constrained,sdc,exceptions,macros,grid,routing,slack \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) -D stage=final --only constrained,sdc,exceptions,macros,grid,routing,slack \
 	    --out $(BUILD)/signoff/route
 
 # CONTINUOUS INTEGRATION
 ci: check-model check-cases unit checks-test floorplan-check-test xcheck bench place early floorplan-check final route-gate equiv equiv-selftest
 
 # FULL SIGN-OFF
-signoff: final
+signoff: eco
 	status=0; $(MAKE) -k checks || status=1; \
 	    $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; exit $$status
 

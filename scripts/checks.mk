@@ -6,7 +6,7 @@
 #   clock-path-slew   fails if the constraints limit clock-path slew, which no script measures yet
 #   checks-test       each check on inputs that it must pass and inputs that it must fail
 # VARIABLES
-#   CHECKS_DEF        layout to check (final.def)
+#   CHECKS_DEF        layout to check (eco.def)
 #   CHECKS_SPEF       parasitics for the timing checks, % standing for the corner (else extracted or estimated)
 #   CHECKS_DIR        reports (build/checks)
 # The scan shift and four-state simulations are in tools/checks.mk.
@@ -14,7 +14,7 @@
 BUILD ?= build
 CHECKS_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 CHECKS_DIR ?= $(abspath $(BUILD)/checks)
-CHECKS_DEF ?= $(abspath $(BUILD)/layout/final.def)
+CHECKS_DEF ?= $(abspath $(BUILD)/layout/eco.def)
 CHECKS_SPEF ?=
 CHECKS_SDC ?= $(CHECKS_PROJECT)/constraints/sambre_snc.sdc
 CHECKS_OPENROAD ?= openroad

@@ -5,12 +5,12 @@ related_clocks = [["clk", "hclk"]]
 
 [vars]
 build = "build"
-stage = "final"
+stage = "eco"
 
 [files]
 synth = "$build/synth/sambre_snc.v"
 def = "$build/layout/$stage.def"
-gds = "$build/layout/final.gds"
+gds = "$build/layout/$stage.gds"
 
 # MODES
 [[mode]]
