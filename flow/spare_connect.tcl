@@ -104,6 +104,17 @@ proc ::spare_drop_high {net} {
     $tie setDoNotTouch 1
 }
 
+# The present net if it comes from the same source as the winner, else the net of the nearest
+# neighbour behind that source
+proc ::spare_keep {present winner around source_index net_index} {
+    set source [spare_source $winner]
+    if {$present ne "NULL" && [spare_source $present] eq $source} { return $present }
+    foreach flop $around {
+        if {[lindex $flop $source_index] eq $source} { return [lindex $flop $net_index] }
+    }
+    return $winner
+}
+
 # PLACED FLOPS
 set spares {}
 set flops {}
@@ -148,10 +159,13 @@ foreach spare $spares {
     set around [lrange $nearest 0 [expr {$neighbours - 1}]]
 
     # Clock
+    # A spare flop already behind the winning source keeps its net. After the tree that is the leaf
+    # that the tree builder gave it, and another leaf would only add a long wire to it.
     set clock [spare_vote [lmap flop $around { list [lindex $flop 2] [lindex $flop 3] }]]
     if {$clock eq "NULL" || $clock eq ""} { utl::error FLW 31 "no clock net among the neighbours of [$spare getName]" }
     set clock_pin [$spare findITerm CLK]
     set old_clock [$clock_pin getNet]
+    set clock [spare_keep $old_clock $clock $around 2 3]
     if {$old_clock ne $clock} {
         $clock_pin disconnect
         $clock_pin connect $clock
@@ -166,6 +180,7 @@ foreach spare $spares {
     if {$reset eq "" || $reset eq "NULL"} {
         set reset [spare_tie_high $spare]
     } else {
+        set reset [spare_keep $old_reset $reset $around 4 5]
         incr with_reset
     }
     if {$old_reset ne $reset} {
