@@ -10,7 +10,7 @@ EQUIV_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__
     $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 
 # The newest layout database of the flow, unless a database or netlist is given
-EQUIV_LAYOUT ?= $(shell ls -t $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_RESULTS)/3_place.odb 2>/dev/null | head -n 1)
+EQUIV_LAYOUT ?= $(shell ls -t $(LAYOUT_DIR)/eco.odb $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_RESULTS)/3_place.odb 2>/dev/null | head -n 1)
 
 # The checker refuses paths through a link and inputs in its own folder, so every job runs in the
 # real build folder and names its inputs from there.
