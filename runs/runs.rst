@@ -113,3 +113,19 @@ column gives the title of the run's record in this folder.
      - -
      - -
      - Fixed outline at 55% starting utilization
+   * - routing run int2 (frozen RTL) with the ECO stage
+     - GDS after ECO; whole sign-off run
+     - func ss: CS# -4.19, one more path -0.02
+     - +0.100
+     - 26,336
+     - 0
+     - 819,332 um2 of cells
+     - Second whole sign-off run
+   * - routing run int3 with the ECO stage
+     - GDS after ECO; whole sign-off run with --record
+     - func ss: CS# -4.15, three more paths to -0.467; recovery -0.352
+     - +0.128
+     - -
+     - 0
+     - 827,221 um2 of cells
+     - Second whole sign-off run
