@@ -155,6 +155,11 @@ committed, and none is signed off yet (the README gives the block's sign-off sta
      - ``make final``
      - ``build/layout/final.gds``
      - Routed layout with the standard-cell and SRAM layouts merged in.
+   * - DEF, GDS, netlist, SPEF
+     - ``make eco``
+     - ``build/layout/eco.def``, ``eco.gds``, ``eco.v``, ``eco.spef``
+     - Routed design after the ECO stage's repair of slew, load and timing. This is the
+       layout that sign-off reads.
    * - SDC
      - none
      - ``constraints/sambre_snc.sdc``
