@@ -20,11 +20,11 @@ equiv_comma := ,
 EQUIV_LIBERTY := $(subst ' ','$(equiv_comma) ',$(patsubst %,'%',$(EQUIV_LIBS)))
 
 # $(1) job, $(2) reference, $(3) netlist, $(4) constants, paths below the build folder; $(5)
-# what the verdict expects
+# what the verdict expects; $(6) the synthesis folder whose stages are the hints (the base's)
 define equiv_job
 	sed -e 's|@REFERENCE@|$(2)|g' -e 's|@NETLIST@|$(3)|' -e 's|@CONSTANTS@|$(4)|' \
 	    -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" \
-	    -e 's|@STAGES@|$(SYNTH_DIR:$(BUILD)/%=%)/stages|' -e 's|@JOB@|equiv/$(1)|g' \
+	    -e 's|@STAGES@|$(or $(6),$(SYNTH_DIR:$(BUILD)/%=%))/stages|' -e 's|@JOB@|equiv/$(1)|g' \
 	    -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@BUDGET@|$(EQUIV_BUDGET)|' \
 	    $(EQUIV_TOOLS)/job.yaml.in > $(EQUIV_DIR)/$(1).yaml
 	rm -f $(EQUIV_DIR)/$(1).json
@@ -79,4 +79,24 @@ equiv-selftest: equiv-layout-netlist $(EQUIV_DIR)/reference_noscan.v
 	    --remove-port scan_out --misconnect 'ahb_hrdata[0]' 'ahb_hrdata[1]'
 	$(call equiv_job,selftest,equiv/reference_noscan.v,equiv/selftest.v,$(EQUIV_SCAN_CONSTANTS),--expect difference --port 'ahb_hrdata[0]')
 
-.PHONY: equiv equiv-synth equiv-layout equiv-layout-netlist equiv-selftest
+.PHONY: equiv equiv-synth equiv-layout equiv-layout-netlist equiv-selftest equiv-synth-b equiv-respin
+
+# RESPIN
+# Revision B's synthesis against its RTL, and the dry run's patched layout netlist against the
+# same RTL. The second has the base synthesis for hints, since the layout's names come from there.
+$(EQUIV_DIR)/reference_respin.v: $(REVISION_B_DIR)/rtl.stamp $(EQUIV_TOOLS)/x_findings.txt
+	mkdir -p $(EQUIV_DIR)
+	cd $(PROJECT) && TMPDIR=/tmp EDA_NO_STAMP=1 $(GATESYN) ref --top sambre_snc $(addprefix --lib ,$(EQUIV_LIBS)) \
+	    $(EQUIV_REMOVE_noscan) --threads $(EQUIV_THREADS) --findings $(abspath $(EQUIV_DIR))/reference_respin_findings.txt \
+	    -o $(abspath $@) $(REVISION_B_FILES) > $(abspath $(EQUIV_DIR))/reference_respin.log 2>&1
+	grep -E '^(x|z|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/reference_respin_findings.txt | sort \
+	    | diff $(EQUIV_TOOLS)/x_findings.txt - || { rm -f $@; exit 1; }
+
+equiv-synth-b: $(EQUIV_DIR)/reference_respin.v $(NETLIST_B)
+	$(PYTHON) $(EQUIV_TOOLS)/netlist_copy.py $(NETLIST_B) $(EQUIV_DIR)/synth_b.v --remove-port scan_out
+	$(call equiv_job,synth_b,equiv/reference_respin.v,equiv/synth_b.v,,,$(SYNTH_B_DIR:$(BUILD)/%=%))
+
+equiv-respin: $(EQUIV_DIR)/reference_respin.v $(NETLIST)
+	@test -f $(RESPIN_DIR)/patched.v || { echo "equiv: no patched netlist, run make respin-dryrun"; exit 1; }
+	$(PYTHON) $(EQUIV_TOOLS)/netlist_copy.py $(RESPIN_DIR)/patched.v $(EQUIV_DIR)/respin.v --remove-port scan_out
+	$(call equiv_job,respin,equiv/reference_respin.v,equiv/respin.v,$(EQUIV_SCAN_CONSTANTS))

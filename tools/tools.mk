@@ -1,5 +1,6 @@
 # TARGETS
 #   synth            netlist and cell count by unit
+#   synth-b          the same for revision B, the RTL with eco/revision_b.patch applied, in build/synth_b
 #   place            floorplan, scan, spares, placement, placed DEF and timing
 #   route            through detailed routing
 #   final            through the GDS, with final.def and final.gds
@@ -7,6 +8,7 @@
 #   layout-picture   PNG of the placed design
 #   routed-picture   PNG of the repaired routed design with its signal wires
 #   congestion-picture  PNG of cell density and global-routing overflow, with overflow by zone
+#   respin-dryrun    revision B mapped onto the spare cells of a scratch copy of the layout, in build/respin
 #   layout-STEP      one stage of the layout flow (floorplan, place, cts, ...)
 # VARIABLES
 #   BUILD            build folder (build)
@@ -14,6 +16,8 @@
 #   SYNTH_THREADS    synthesis threads (8)
 #   LAYOUT_CORES     layout threads (8)
 #   LAYOUT_SEED      placement seed (0)
+#   RESPIN_BASE_DB   layout that the dry run copies (build/layout/eco.odb)
+#   RESPIN_LIMIT     spare cells allowed for each change (30)
 
 BUILD ?= build
 SYNTH_THREADS ?= 8
@@ -42,6 +46,31 @@ $(NETLIST): $(SYNTH_FILES) $(SDC) $(TOOLS_DIR)/synth.tcl
 	    SYNTH_SDC=$(SDC) SYNTH_THREADS=$(SYNTH_THREADS) \
 	    SYNTH_OUT_DIR=$(abspath $(SYNTH_DIR)) SYNTH_REPORT_DIR=$(abspath $(SYNTH_DIR)/reports) \
 	    $(GATESYN) --run-record $(abspath $(SYNTH_DIR)/run.json) $(TOOLS_DIR)/synth.tcl > $(abspath $(SYNTH_DIR)/synth.log) 2>&1
+
+# REVISION B
+# The patch is applied to a copy of rtl/ in the build folder, and the copy is synthesized like the base.
+REVISION_B_PATCH := $(PROJECT)/eco/revision_b.patch
+REVISION_B_DIR := $(abspath $(BUILD)/revision_b)
+REVISION_B_FILES := $(patsubst rtl/%,$(REVISION_B_DIR)/rtl/%,$(SYNTH_FILES))
+SYNTH_B_DIR := $(BUILD)/synth_b
+NETLIST_B := $(SYNTH_B_DIR)/sambre_snc.v
+
+$(REVISION_B_DIR)/rtl.stamp: $(SYNTH_FILES) $(REVISION_B_PATCH)
+	rm -rf $(REVISION_B_DIR)/rtl
+	mkdir -p $(REVISION_B_DIR)
+	cp -r $(PROJECT)/rtl $(REVISION_B_DIR)/rtl
+	patch -d $(REVISION_B_DIR) -p1 --fuzz=0 --no-backup-if-mismatch < $(REVISION_B_PATCH)
+	touch $@
+
+synth-b: $(NETLIST_B)
+
+$(NETLIST_B): $(REVISION_B_DIR)/rtl.stamp $(SDC) $(TOOLS_DIR)/synth.tcl
+	mkdir -p $(SYNTH_B_DIR)
+	cd $(PROJECT) && env -u SIGNOFF_MODE TMPDIR=/tmp EDA_NO_STAMP=1 \
+	    SYNTH_TOP=sambre_snc SYNTH_FILES="$(REVISION_B_FILES)" SYNTH_KEEP_MODULES="$(SYNTH_UNITS)" \
+	    SYNTH_SDC=$(SDC) SYNTH_THREADS=$(SYNTH_THREADS) \
+	    SYNTH_OUT_DIR=$(abspath $(SYNTH_B_DIR)) SYNTH_REPORT_DIR=$(abspath $(SYNTH_B_DIR)/reports) \
+	    $(GATESYN) --run-record $(abspath $(SYNTH_B_DIR)/run.json) $(TOOLS_DIR)/synth.tcl > $(abspath $(SYNTH_B_DIR)/synth.log) 2>&1
 
 # LAYOUT
 LAYOUT_DIR := $(abspath $(BUILD)/layout)
@@ -131,4 +160,43 @@ $(LAYOUT_DIR)/congestion.png: $(LAYOUT_RESULTS)/4_cts.odb $(PROJECT)/flow/conges
 	    $(foreach lef,$(wildcard $(abspath $(BUILD))/views/*.lef),--lef $(lef)) \
 	    --image $@ > $(LAYOUT_DIR)/congestion_zones.txt
 
-.PHONY: synth place route final eco layout-picture routed-picture congestion-picture
+# RESPIN DRY RUN
+# The changed registers of revision B are found on a netlist of the layout copy, each change is
+# mapped onto the spare kinds, and the router's database takes the mapped cells on free spares.
+# The plan must refuse a mapped change with one wrong connection before the layout step runs.
+RESPIN_BASE_DB ?= $(LAYOUT_DIR)/eco.odb
+RESPIN_LIMIT ?= 30
+RESPIN_DIR := $(abspath $(BUILD)/respin)
+RESPIN_SRAMS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef
+RESPIN_ECO := python3 $(PROJECT)/scripts/respin_eco.py --base $(RESPIN_DIR)/base.v --revision $(abspath $(NETLIST_B)) \
+    --liberty $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+    --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+    --lef $(RESPIN_SRAMS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef --lef $(RESPIN_SRAMS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+
+respin-dryrun: $(NETLIST_B)
+	test -f $(RESPIN_BASE_DB) && ls $(abspath $(BUILD))/views/*.lib > /dev/null
+	rm -rf $(RESPIN_DIR)
+	mkdir -p $(RESPIN_DIR)/selftest
+	cp $(RESPIN_BASE_DB) $(RESPIN_DIR)/scratch.odb
+	SNC_DB=$(RESPIN_DIR)/scratch.odb SNC_NETLIST=$(RESPIN_DIR)/base.v \
+	    $(LAYPNR) -exit $(PROJECT)/flow/respin_netlist.tcl > $(RESPIN_DIR)/base_netlist.log 2>&1
+	$(RESPIN_ECO) --out $(RESPIN_DIR) cones > $(RESPIN_DIR)/cones.log 2>&1 || { cat $(RESPIN_DIR)/cones.log; exit 1; }
+	cd $(RESPIN_DIR) && for patch in patch_*.v; do \
+	    number=$${patch#patch_}; number=$${number%.v}; \
+	    TMPDIR=/tmp EDA_NO_STAMP=1 RESPIN_TOP=patch_$$number RESPIN_PATCH=$$patch RESPIN_OUT=mapped_$$number.v \
+	        $(GATESYN) $(PROJECT)/tools/respin_map.tcl > map_$$number.log 2>&1 || { tail -5 map_$$number.log; exit 1; }; \
+	done
+	cp $(RESPIN_DIR)/changes.json $(RESPIN_DIR)/mapped_*.v $(RESPIN_DIR)/selftest/
+	sed -i '0,/\.B(in_[0-9]*)/s//.B(in_0)/' $(RESPIN_DIR)/selftest/mapped_1.v
+	cmp -s $(RESPIN_DIR)/mapped_1.v $(RESPIN_DIR)/selftest/mapped_1.v && { echo "respin self-test: no input to change"; exit 1; } || true
+	$(RESPIN_ECO) --out $(RESPIN_DIR)/selftest plan > $(RESPIN_DIR)/selftest/plan.log 2>&1; test $$? -eq 1 && grep -q WRONG $(RESPIN_DIR)/selftest/plan.log
+	$(RESPIN_ECO) --out $(RESPIN_DIR) plan > $(RESPIN_DIR)/plan.log 2>&1; status=$$?; cat $(RESPIN_DIR)/plan.log; test $$status -eq 0
+	env -u SIGNOFF_MODE SNC_DB=$(RESPIN_DIR)/scratch.odb SNC_PLAN=$(RESPIN_DIR)/plan.tcl SNC_SDC=$(SDC) \
+	    SNC_BUILD=$(abspath $(BUILD)) PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd SNC_SPARE_REACH=100 SNC_RESPIN_LIMIT=$(RESPIN_LIMIT) \
+	    SNC_REPORT=$(RESPIN_DIR)/dryrun.txt SNC_NETLIST=$(RESPIN_DIR)/patched.v \
+	    $(LAYPNR) -threads $(LAYOUT_CORES) -exit $(PROJECT)/flow/respin_dryrun.tcl > $(RESPIN_DIR)/dryrun.log 2>&1 \
+	    || { tail -20 $(RESPIN_DIR)/dryrun.log; exit 1; }
+	cat $(RESPIN_DIR)/dryrun.txt
+	! grep -q "OVER THE LIMIT" $(RESPIN_DIR)/dryrun.txt
+
+.PHONY: synth synth-b respin-dryrun place route final eco layout-picture routed-picture congestion-picture
