@@ -177,8 +177,7 @@ set_max_delay 10.0 -ignore_clock_latency -from [get_clocks {clk hclk}] -to [get_
 set_false_path -hold -from [get_clocks {clk hclk}] -to [get_clocks sck]
 
 # host_cs_n also feeds the clk synchronizer that ends a command, and its input delay counts from
-# the SCK edge. The layout bounds that wire to one core period after the pin; the sign-off modes
-# keep the bound from the SCK edge, which the host budget alone exceeds.
-if {$sdc_mode eq "implement"} {
-    set_max_delay [expr {10.0 + $host_budget}] -ignore_clock_latency -from [get_ports host_cs_n] -to [get_clocks clk]
-}
+# the SCK edge. The bound counts from that edge too: one SCK period, which leaves 7 ns inside the
+# block in func and 4 ns in shift. Layout keeps the shift share, so that both modes close.
+set cs_crossing_bound [expr {$sdc_mode eq "implement" ? $host_budget + 4.0 : 20.0}]
+set_max_delay $cs_crossing_bound -ignore_clock_latency -from [get_ports host_cs_n] -to [get_clocks clk]

@@ -14,7 +14,9 @@ top_supply_layer = "met5"      # met5 carries the power grid
 macro_mw = { sky130_sram_2kbyte_1rw1r_32x512_8 = 6.0, sky130_sram_1kbyte_1rw1r_32x256_8 = 6.0 }
 
 [timing]
-max_delay_ns = 10.0            # bound on a crossing or an asynchronous input: one core period
+max_delay_ns = 20.0            # longest bound on a crossing or an asynchronous input, counted from the
+                               # launching edge: one SCK period. CS# is launched 13 ns before the block
+                               # by the host budget, and keeps the 7 ns inside that every host input has.
 
 # CLOCKS
 [[timing.clock]]
@@ -78,3 +80,7 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_max_lane_cycles"     # core cycles a lane spends on one codeword, worst run
 max = 1150
+
+[[goal]]
+figure = "die_area_um2"              # 3:2 outline at 55% starting utilization, fixed at RTL freeze:
+max = 3868854                        # 2,409 x 1,606 um from the frozen netlist's cell, tap and SRAM areas
