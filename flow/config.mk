@@ -85,6 +85,9 @@ export SNC_ARRAY_WEST = 1363
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+# Synchronized resets get a buffer tree after global placement, named by label and root register.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/reset_tree.tcl
+export SNC_RESET_ROOTS = core u_core_reset.second_stage* fabric u_fabric_reset.second_stage*
 export PLACE_DENSITY = 0.45
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
@@ -95,6 +98,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 # Spare groups take about 2.5% of the cell area and stand within 100 um of every cell.
 export SNC_SPARE_SHARE = 0.025
 export SNC_SPARE_REACH = 100
+# The groups nearest the middle of the AHB pins, at the top of the core, keep their flops on the
+# ungated clk tree and the core reset, for the respin's REFRESH register and its phase flop.
+export SNC_SPARE_CLOCK_GROUPS = 2
+export SNC_SPARE_CLOCK_POINT = 1280 1707.52
 
 # Scan chains per clock domain, as the constraints give the scan ports
 export SNC_SCAN_DOMAINS = clk 13 hclk 2 sck 1

@@ -55,6 +55,18 @@ proc net_pins {net} {
 
 remove_fillers
 
+# RESET TREE RELEASED
+# The reset trees are kept from the flow's repairs, which would string chains of buffers on them.
+# Their routed wires are known here, so repair may buffer a branch that the router laid long.
+foreach inst [$block getInsts] {
+    if {![string match reset_tree_* [$inst getName]]} continue
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { $net setDoNotTouch 0 }
+    }
+}
+
 # REPAIR ROUNDS
 # Where the south band and the middle gap are full, the router takes some new nets on detours
 # several times their length, which only the extraction after routing shows. Each round repairs

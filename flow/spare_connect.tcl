@@ -4,6 +4,9 @@
 # the stitching, which then chains the spare flops like any other, and again at the end of the
 # place stage, because the final global placement starts afresh and gives most spare flops other
 # neighbours. A spare flop whose clock moves to another domain there is moved to a chain of it.
+# The SNC_SPARE_CLOCK_GROUPS groups nearest SNC_SPARE_CLOCK_POINT are the exception: their flops
+# stay on the ungated clk tree and the core reset, for a respin register beside the AHB logic,
+# whose own neighbours are mostly on hclk and gated clocks.
 set block [ord::get_db_block]
 set neighbours 8
 
@@ -74,12 +77,25 @@ proc ::spare_vote {entries} {
     return $net
 }
 
+# The reset tree's nets are dont_touch, which stops odb from changing their pins, so the flag is
+# lifted meanwhile.
+proc ::spare_attach {pin net} {
+    set old [$pin getNet]
+    set old_kept [expr {$old ne "NULL" && [$old isDoNotTouch]}]
+    set kept [$net isDoNotTouch]
+    if {$old_kept} { $old setDoNotTouch 0 }
+    $net setDoNotTouch 0
+    $pin disconnect
+    $pin connect $net
+    if {$old_kept} { $old setDoNotTouch 1 }
+    $net setDoNotTouch $kept
+}
+
 # Moves every load of one net to another
 proc ::spare_move_loads {from to} {
     foreach pin [$from getITerms] {
         if {[$pin isOutputSignal]} continue
-        $pin disconnect
-        $pin connect $to
+        ::spare_attach $pin $to
     }
     foreach bterm [$from getBTerms] { utl::error FLW 33 "scan path net [$from getName] drives port [$bterm getName]" }
 }
@@ -141,6 +157,35 @@ foreach inst [$block getInsts] {
 }
 if {[llength $flops] < $neighbours} { utl::error FLW 30 "[llength $flops] flops, too few for the spare flops' neighbours" }
 
+# KEPT ON THE CLK TREE
+# The core reset is the one that most clk flops use.
+set kept {}
+set kept_count [expr {[info exists ::env(SNC_SPARE_CLOCK_GROUPS)] ? $::env(SNC_SPARE_CLOCK_GROUPS) : 0}]
+if {$kept_count > 0} {
+    set dbu [$block getDbUnitsPerMicron]
+    lassign $::env(SNC_SPARE_CLOCK_POINT) point_x point_y
+    set order {}
+    foreach spare $spares {
+        set box [$spare getBBox]
+        lappend order [list [expr {hypot(([$box xMin] + [$box xMax]) / 2.0 - $point_x * $dbu, ([$box yMin] + [$box yMax]) / 2.0 - $point_y * $dbu)}] $spare]
+    }
+    set kept [lmap entry [lrange [lsort -real -index 0 $order] 0 [expr {$kept_count - 1}]] { lindex $entry 1 }]
+    set resets {}
+    foreach flop $flops {
+        if {[lindex $flop 4] eq "" || ![dict exists $domains [lindex $flop 3]]} continue
+        if {[dict get $domains [lindex $flop 3]] eq "clk"} { dict incr resets [lindex $flop 4] }
+    }
+    set core_reset ""
+    set core_count 0
+    dict for {source count} $resets {
+        if {$count > $core_count} {
+            set core_reset $source
+            set core_count $count
+        }
+    }
+    if {$core_reset eq ""} { utl::error FLW 37 "no reset among the clk flops for the spare flops kept on the clk tree" }
+}
+
 # VOTE AND CONNECT
 set moved {clock 0 reset 0 chain 0}
 set gated 0
@@ -162,19 +207,26 @@ foreach spare $spares {
     # A spare flop already behind the winning source keeps its net. After the tree that is the leaf
     # that the tree builder gave it, and another leaf would only add a long wire to it.
     set clock [spare_vote [lmap flop $around { list [lindex $flop 2] [lindex $flop 3] }]]
+    if {[lsearch -exact $kept $spare] >= 0} {
+        set around [lsearch -all -inline -index 2 $nearest "port clk"]
+        set clock [lindex $around 0 3]
+    }
     if {$clock eq "NULL" || $clock eq ""} { utl::error FLW 31 "no clock net among the neighbours of [$spare getName]" }
     set clock_pin [$spare findITerm CLK]
     set old_clock [$clock_pin getNet]
     set clock [spare_keep $old_clock $clock $around 2 3]
     if {$old_clock ne $clock} {
-        $clock_pin disconnect
-        $clock_pin connect $clock
+        ::spare_attach $clock_pin $clock
         dict incr moved clock
     }
     if {![string match "port *" [spare_source $clock]]} { incr gated }
 
     # Reset, tied high where most neighbours have none
     set reset [spare_vote [lmap flop $around { list [lindex $flop 4] [lindex $flop 5] }]]
+    if {[lsearch -exact $kept $spare] >= 0} {
+        set around [lsearch -all -inline -index 4 $nearest $core_reset]
+        set reset [lindex $around 0 5]
+    }
     set reset_pin [$spare findITerm RESET_B]
     set old_reset [$reset_pin getNet]
     if {$reset eq "" || $reset eq "NULL"} {
@@ -184,8 +236,7 @@ foreach spare $spares {
         incr with_reset
     }
     if {$old_reset ne $reset} {
-        $reset_pin disconnect
-        $reset_pin connect $reset
+        ::spare_attach $reset_pin $reset
         spare_drop_high $old_reset
         dict incr moved reset
     }
@@ -213,11 +264,15 @@ foreach spare $spares {
     set scan_out [[$spare findITerm Q] getNet]
     spare_move_loads $scan_out $scan_in
     set before [$next getNet]
-    $scan_pin disconnect
-    $scan_pin connect $before
-    $next disconnect
-    $next connect $scan_out
+    ::spare_attach $scan_pin $before
+    ::spare_attach $next $scan_out
     dict incr moved chain
+}
+foreach spare $kept {
+    set box [$spare getBBox]
+    utl::info FLW 36 [format "%s kept on clock net %s and reset net %s at (%.1f, %.1f)" [$spare getName] \
+        [[[$spare findITerm CLK] getNet] getName] [[[$spare findITerm RESET_B] getNet] getName] \
+        [expr {[$box xMin] / double([$block getDbUnitsPerMicron])}] [expr {[$box yMin] / double([$block getDbUnitsPerMicron])}]]
 }
 utl::info FLW 32 [format "%d spare flops, %d on gated clocks, %d on a reset; %d moved to another clock net, %d to another reset, %d to a chain of another domain" \
     [llength $spares] $gated $with_reset [dict get $moved clock] [dict get $moved reset] [dict get $moved chain]]

@@ -22,7 +22,16 @@ class Unreadable(Exception):
     pass
 
 
-# LEF AND DEF
+# SETTINGS, LEF AND DEF
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    return settings
+
+
 def read_lef(paths):
     sizes = {}
     outputs = collections.defaultdict(set)
@@ -218,6 +227,10 @@ def main():
     parser.add_argument("--reach", type=float, default=100.0, help="um")
     parser.add_argument("--share", type=float, nargs=2, default=(0.02, 0.03))
     parser.add_argument("--lef", action="append", help="LEF files (default: the platform's cells and the SRAMs)")
+    parser.add_argument("--config", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "config.mk"),
+                        help="layout settings that name the groups kept on the clk tree")
+    parser.add_argument("--clock-groups", type=int, help="groups kept on the clk tree (SNC_SPARE_CLOCK_GROUPS)")
+    parser.add_argument("--clock-point", type=float, nargs=2, help="um, the point they are nearest to (SNC_SPARE_CLOCK_POINT)")
     args = parser.parse_args()
 
     lefs = args.lef or [
@@ -225,8 +238,14 @@ def main():
         os.path.join(os.environ["PDK_ROOT"], "sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"),
         os.path.join(os.environ["PDK_ROOT"], "sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef")]
     try:
+        if args.clock_groups is None or (args.clock_groups and args.clock_point is None):
+            settings = read_settings(args.config)
+            if args.clock_groups is None:
+                args.clock_groups = int(settings.get("SNC_SPARE_CLOCK_GROUPS", "0"))
+            if args.clock_groups and args.clock_point is None:
+                args.clock_point = [float(v) for v in settings["SNC_SPARE_CLOCK_POINT"].split()]
         return check(args, lefs)
-    except (OSError, Unreadable, KeyError) as error:
+    except (OSError, Unreadable, KeyError, ValueError) as error:
         print("spare coverage: cannot read the inputs: %s" % error)
         return 2
 
@@ -306,6 +325,15 @@ def check(args, lefs):
             chain_logic[chain].append(netlist.clock_of(flop))
     chain_clock = {chain: majority(clocks) for chain, clocks in chain_logic.items()}
     mixed = sorted(chain for chain, clocks in chain_clocks.items() if len(clocks) != 1 or None in clocks)
+
+    # The groups nearest the given point keep their flop on the ungated clk tree, on the core reset
+    # (the reset that most clk flops use) and on a clk chain, whatever their neighbours use.
+    spare_flops = sorted((numpy.hypot(cells["flop"][1] - args.clock_point[0], cells["flop"][2] - args.clock_point[1]), index)
+                         for index, cells in groups.items() if "flop" in cells) if args.clock_groups else []
+    kept = {groups[index]["flop"][0] for _, index in spare_flops[:args.clock_groups]}
+    core_reset = majority(r for r in (netlist.reset_of(f[0]) for f in flops if netlist.clock_of(f[0]) == "clk")
+                          if r != "none" and not r.startswith("port "))
+
     misses = collections.Counter()
     checked = 0
     for index, cells in sorted(groups.items()):
@@ -313,6 +341,22 @@ def check(args, lefs):
             continue
         checked += 1
         name, x, y, _ = cells["flop"]
+        if name in kept:
+            clock_net = netlist.clock_net_of(name)
+            chain = member.get(name)
+            reset = netlist.reset_of(name)
+            if clock_net != "port clk" or netlist.clock_of(name) != "clk" or chain is None or chain_clock.get(chain) != "clk" \
+                    or reset is None or reset != core_reset:
+                misses["kept"] += 1
+                details.append("%s kept for the clk tree: clock %s, chain %s (%s), reset %s against %s"
+                               % (name, clock_net, chain, chain_clock.get(chain), reset, core_reset))
+            if tree_built and netlist.leaf_driver(name) == "port":
+                misses["leaf"] += 1
+                details.append("%s clocked from the clock port, not from a leaf of the tree" % name)
+            if netlist.tie_of(name, "D") != "LO":
+                misses["data"] += 1
+                details.append("%s data input not tied low" % name)
+            continue
         order = numpy.argsort(((flop_points - (x, y)) ** 2).sum(axis=1), kind="stable")[:NEIGHBOURS]
         around = [flops[i][0] for i in order]
 
@@ -344,13 +388,18 @@ def check(args, lefs):
             misses["data"] += 1
             details.append("%s data input not tied low" % name)
 
-    record("spare flops on their neighbours' clock net", "%d of %d" % (checked - misses["clock"], checked), "all", not misses["clock"])
+    if args.clock_groups:
+        record("spare flops kept on the clk tree and core reset", "%d of %d" % (len(kept) - misses["kept"], args.clock_groups),
+               "%d nearest (%g, %g)" % (args.clock_groups, args.clock_point[0], args.clock_point[1]),
+               not misses["kept"] and len(kept) == args.clock_groups)
+    voted = checked - len(kept)
+    record("spare flops on their neighbours' clock net", "%d of %d" % (voted - misses["clock"], voted), "all", not misses["clock"])
     if tree_built:
         record("spare flops on a leaf of the tree", "%d of %d" % (checked - misses["leaf"], checked), "all", not misses["leaf"])
     else:
         record("spare flops on a leaf of the tree", "no clock tree yet", "all", "n/a")
-    record("spare flops on a chain of that clock", "%d of %d" % (checked - misses["chain"], checked), "all", not misses["chain"])
-    record("spare flops on their neighbours' reset", "%d of %d" % (checked - misses["reset"], checked), "all", not misses["reset"])
+    record("spare flops on a chain of that clock", "%d of %d" % (voted - misses["chain"], voted), "all", not misses["chain"])
+    record("spare flops on their neighbours' reset", "%d of %d" % (voted - misses["reset"], voted), "all", not misses["reset"])
     record("spare flops with data tied low", "%d of %d" % (checked - misses["data"], checked), "all", not misses["data"])
     record("scan chains traced", "%d of %d" % (args.chains - len(broken), args.chains), "all", not broken)
     details += ["chain %d stops after %d flops" % b for b in broken[:3]]

@@ -23,6 +23,7 @@ class Layout:
         self.cells = []
         self.ports = []
         self.nets = {}
+        self.straps = []
 
     def cell(self, name, master, x, y, timing=False):
         self.cells.append((name, CELL + master, x, y, timing))
@@ -34,6 +35,11 @@ class Layout:
     def connect(self, net, inst, pin):
         self.nets.setdefault(net, []).append((inst, pin))
 
+    def strap(self, net, y, west=5.52, east=None, wire=True):
+        """A met5 supply strap, 1.6 um wide, that is also a pin of its net (only a pin without
+        the wire)."""
+        self.straps.append((net, y, west, self.width - 5.52 if east is None else east, wire))
+
     def write(self, path):
         unit = 1000
         lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN sambre_snc ;",
@@ -43,12 +49,33 @@ class Layout:
         for name, master, x, y, timing in self.cells:
             source = " + SOURCE TIMING" if timing else ""
             lines.append("    - %s %s%s + PLACED ( %d %d ) N ;" % (name, master, source, x * unit, y * unit))
-        lines += ["END COMPONENTS", "PINS %d ;" % len(self.ports)]
+        supplies = sorted({strap[0] for strap in self.straps})
+        lines += ["END COMPONENTS", "PINS %d ;" % (len(self.ports) + len(supplies))]
+        for net in supplies:
+            mine = [strap for strap in self.straps if strap[0] == net]
+            x0, y0 = int(mine[0][2] * unit), int(mine[0][1] * unit)
+            lines.append("    - %s + NET %s + SPECIAL + DIRECTION INOUT + USE %s" % (net, net, "GROUND" if net == "VSS" else "POWER"))
+            lines.append("      + PORT")
+            for _, y, west, east, _ in mine:
+                lines.append("        + LAYER met5 ( %d %d ) ( %d %d )" % (int(west * unit) - x0, int(y * unit) - 800 - y0,
+                                                                           int(east * unit) - x0, int(y * unit) + 800 - y0))
+            lines.append("        + FIXED ( %d %d ) N ;" % (x0, y0))
         for index, (name, direction) in enumerate(self.ports):
             lines.append("    - %s + NET %s + DIRECTION %s + USE SIGNAL" % (name, name, direction))
             lines.append("      + PORT + LAYER met2 ( -70 -70 ) ( 70 70 ) + PLACED ( 70 %d ) N ;"
                          % (int((index + 1) * self.height * unit / (len(self.ports) + 1))))
-        lines += ["END PINS", "NETS %d ;" % len(self.nets)]
+        lines.append("END PINS")
+        if supplies:
+            lines.append("SPECIALNETS %d ;" % len(supplies))
+            for net in supplies:
+                lines.append("    - %s ( PIN %s ) + USE %s" % (net, net, "GROUND" if net == "VSS" else "POWER"))
+                wires = [strap for strap in self.straps if strap[0] == net and strap[4]]
+                for index, (_, y, west, east, _) in enumerate(wires):
+                    lines.append("      %s met5 1600 + SHAPE STRIPE ( %d %d ) ( %d * )"
+                                 % ("+ ROUTED" if index == 0 else "NEW", int(west * unit), int(y * unit), int(east * unit)))
+                lines[-1] += " ;"
+            lines.append("END SPECIALNETS")
+        lines.append("NETS %d ;" % len(self.nets))
         for net, pins in self.nets.items():
             lines.append("    - %s %s + USE SIGNAL ;" % (net, " ".join("( %s %s )" % pin for pin in pins)))
         lines += ["END NETS", "END DESIGN", ""]
@@ -62,7 +89,8 @@ def spare_layout(fault=None):
     synchronizer stages, the rst_n pin, so it belongs on the clock net with its reset tied high.
     Spare flop 1 has four ungated and four gated flops around it, six of them on the reset behind
     the mux, so it belongs on either clock net and on that reset. The even case puts it on the
-    ungated net and breaks no rule. A fault breaks one: reach (a wider die and no mux in group
+    ungated net and breaks no rule, and untied does the same with its reset tied high, which only
+    a flop kept on the clk tree and core reset must not have. A fault breaks one: reach (a wider die and no mux in group
     1), clock (spare 0 on the hclk pin), leaf (spare 0 on the clk pin), domain (spare 0 on the
     hclk tree and chain), crossed (spare 0 on the hclk chain), gate (spare 1 behind a gate that
     clocks none of its neighbours), chain (spare 0 off the chains), reset (spare 1 tied high),
@@ -121,8 +149,9 @@ def spare_layout(fault=None):
     layout.connect({"clock": "hclk", "domain": "clknet_0_hclk", "leaf": "clk"}.get(fault, "clknet_0_clk"), "spare_0_flop", "CLK")
     layout.connect({"tied": "core_rst_n", "pin": "rst_n"}.get(fault, "spare_0_high"), "spare_0_flop", "RESET_B")
     layout.connect("spare_0_low", "spare_0_flop", "D")
-    layout.connect({"gate": "other_clk", "even": "clknet_0_clk"}.get(fault, "gated_clk"), "spare_1_flop", "CLK")
-    layout.connect({"reset": "spare_1_high", "pin": "rst_n", "loop": "loop_a"}.get(fault, "core_rst_n"), "spare_1_flop", "RESET_B")
+    layout.connect({"gate": "other_clk", "even": "clknet_0_clk", "untied": "clknet_0_clk"}.get(fault, "gated_clk"), "spare_1_flop", "CLK")
+    layout.connect({"reset": "spare_1_high", "untied": "spare_1_high", "pin": "rst_n", "loop": "loop_a"}.get(fault, "core_rst_n"),
+                   "spare_1_flop", "RESET_B")
     layout.connect({"data": "flop_9_q", "high": "spare_1_high"}.get(fault, "spare_1_low"), "spare_1_flop", "D")
     if fault == "loop":
         layout.cell("loop_0", "buf_1", 170, 80)
@@ -244,16 +273,33 @@ def scan_layout(bad):
     return layout
 
 
+def supply_layout(fault=None):
+    """Three met5 straps across a 200 um die, two of VDD and one of VSS between them. The short
+    fault stops the VSS strap 40 um from the east edge, and the bare fault leaves the second VDD
+    strap as a pin without its wire."""
+    layout = Layout(200, 100)
+    layout.port("clk", "INPUT")
+    layout.strap("VDD", 30)
+    layout.strap("VSS", 55, east=160 if fault == "short" else None)
+    layout.strap("VDD", 80, wire=fault != "bare")
+    return layout
+
+
+SUPPLY_POINTS = {"VDD": [(6.32, 30), (193.68, 30), (6.32, 80), (193.68, 80)], "VSS": [(6.32, 55), (193.68, 55)]}
+
+
 # CASES
 def run(command, log):
     with open(log, "w") as handle:
         return subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=ROOT).returncode
 
 
-def case_spare(work, fault=None):
+def case_spare(work, fault=None, kept=False):
+    """With kept, spare group 1 is the one kept on the clk tree and the core reset."""
     path = os.path.join(work, "spare_%s.def" % (fault or "good"))
     spare_layout(fault).write(path)
-    return [sys.executable, os.path.join(ROOT, "scripts", "spare_coverage.py"), "--chains", "2", path]
+    groups = ["--clock-groups", "1", "--clock-point", "150", "50"] if kept else ["--clock-groups", "0"]
+    return [sys.executable, os.path.join(ROOT, "scripts", "spare_coverage.py"), "--chains", "2"] + groups + [path]
 
 
 def case_spare_cut(work):
@@ -262,7 +308,7 @@ def case_spare_cut(work):
     spare_layout().write(whole)
     text = open(whole).read()
     open(cut, "w").write(text[:text.index("END NETS") - 200])
-    return [sys.executable, os.path.join(ROOT, "scripts", "spare_coverage.py"), "--chains", "2", cut]
+    return [sys.executable, os.path.join(ROOT, "scripts", "spare_coverage.py"), "--chains", "2", "--clock-groups", "0", cut]
 
 
 def case_timing(work, bad, target):
@@ -311,6 +357,25 @@ def case_slew(work, bad):
     return MAKE + ["clock-path-slew", "CHECKS_SDC=" + sdc]
 
 
+def case_supply(work, fault=None):
+    folder = os.path.join(work, "supply_%s" % (fault or "good"))
+    os.makedirs(folder, exist_ok=True)
+    layout = os.path.join(folder, "layout.def")
+    if fault == "unreadable":
+        Layout(200, 100).write(layout)
+    else:
+        supply_layout(fault).write(layout)
+    points = {net: list(places) for net, places in SUPPLY_POINTS.items()}
+    if fault == "moved":
+        points["VDD"][2] = (6.32, 82.72)
+    config = os.path.join(folder, "config.toml")
+    with open(config, "w") as handle:
+        handle.write("[power]\n")
+        for net, places in points.items():
+            handle.write("sources.%s = [%s]\n" % (net, ", ".join('["met5", %g, %g]' % place for place in places)))
+    return MAKE + ["supply-points", "CHECKS_DEF=" + layout, "CHECKS_CONFIG=" + config, "CHECKS_DIR=" + folder]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Run each project check on inputs that must pass and on inputs that must fail.")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "checks", "tests"))
@@ -334,6 +399,9 @@ def main():
         ("spare coverage, pin", case_spare(work, "pin"), 1, r"neighbours' reset +0 of 2 .*MISS"),
         ("spare coverage, data", case_spare(work, "data"), 1, r"data tied low +1 of 2 .*MISS"),
         ("spare coverage, high", case_spare(work, "high"), 1, r"data tied low +1 of 2 .*MISS"),
+        ("spare coverage, kept", case_spare(work, "even", kept=True), 0, r"spare coverage: 12 of 12 met, 0 not applicable"),
+        ("spare coverage, kept gated", case_spare(work, kept=True), 1, r"kept on the clk tree and core reset +0 of 1 .*MISS"),
+        ("spare coverage, kept tied", case_spare(work, "untied", kept=True), 1, r"spare_1_flop kept for the clk tree: clock port clk, .* reset none"),
         ("spare coverage, cut DEF", case_spare_cut(work), 2, r"cannot read the inputs"),
         ("spare coverage, buffer loop", case_spare(work, "loop"), 2, r"cannot read the inputs: no source found for spare_1_flop/RESET_B"),
         ("cs clear, good", case_timing(work, False, "cs-clear-ss_100C_1v60"), 0, r"cs clear check: met"),
@@ -345,6 +413,11 @@ def main():
         ("scan shift, good", case_scan(work, False), 0, r"scan shift: 16 of 16 chains"),
         ("scan shift, bad", case_scan(work, True), "fail", r"^5 .* MISS$"),
         ("four-state reset, bad", case_xcheck(work), "fail", r"MISS .*arr_cmd_valid"),
+        ("supply points, good", case_supply(work), 0, r"supply points: met"),
+        ("supply points, moved", case_supply(work, "moved"), "fail", r"^MISS VDD: met5 6.32, 82.72 in the configuration"),
+        ("supply points, short", case_supply(work, "short"), "fail", r"^MISS VSS strap through 55, east end stops 40 um from the die edge"),
+        ("supply points, bare pin", case_supply(work, "bare"), "fail", r"^MISS VDD strap through 80, west end has no met5 wire"),
+        ("supply points, no straps", case_supply(work, "unreadable"), "fail", r"cannot read the inputs: no supply pin"),
         ("clock-path slew, project", case_slew(work, False), 0, r"clock-path slew: skipped"),
         ("clock-path slew, bad", case_slew(work, True), "fail", r"limits clock-path slew"),
     ]
