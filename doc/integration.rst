@@ -125,6 +125,50 @@ The block uses its whole static IR-drop budget of 3% per rail at its own level, 
 6 mW for each active SRAM. The chip's grid must keep its own drop to the block's met5
 pins within the chip budget.
 
+Supply connection
+-----------------
+
+The supply pins are the met5 straps of the block's grid, which run east to west across the
+whole core, over the macros as well. Sky130 has no metal above met5, so the parent cannot
+reach a strap from above. It joins every strap at both ends, on met5, at the west and east
+edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 40 36
+
+   * - Net
+     - Straps
+     - Centre lines (y, um)
+     - Extent (x, um)
+   * - ``VSS``
+     - 62
+     - 21.24 to 1,680.44, every 27.2
+     - 5.52 to 2,564.04
+   * - ``VDD``
+     - 62
+     - 34.84 to 1,694.04, every 27.2
+     - 5.52 to 2,564.04
+
+- Every strap is 1.6 um wide. ``VSS`` and ``VDD`` alternate 13.6 um apart, with ``VSS``
+  lowest.
+- The straps end 5.52 um inside the west edge and 5.96 um inside the east edge. The parent's
+  met5 must cover that gap at the strap's full width, so the block's abstract must leave
+  met5 open between the die edge and each strap end.
+- All 248 ends must be joined. The drop below assumes that every end is fed.
+
+Sign-off feeds each net at exactly these ends, with one point on each, half a strap width in
+from the end. The sign-off configuration lists the points, which are generated from the
+final layout by ``scripts/supply_points.py``. ``make supply-points`` fails when the layout
+no longer gives the same list.
+
+A strap has 2,558.5 / 1.6 = 1,599 squares of met5, or 45.6 ohm at the kit's 0.0285 ohm per
+square. The workload draws 114.7 mW, which is 63.7 mA on each rail, or 1.03 mA for each of
+the 62 straps of a net. Fed at both ends under an even load, a strap drops I R / 8 at its
+middle, 5.9 mV or 0.33% of 1.8 V. The met4 straps spread the load between straps, and the
+sign-off run on the repaired layout of routing run int3 gives 0.29% on ``VDD`` and 0.30% on
+``VSS`` (run record "IR drop at the strap ends"), about a tenth of the budget.
+
 Hand-off views
 --------------
 

@@ -129,3 +129,11 @@ column gives the title of the run's record in this folder.
      - 0
      - 827,221 um2 of cells
      - Second whole sign-off run
+   * - routing run int3 with the ECO stage, fed at the strap ends
+     - power and IR checks only (0.29% VDD, 0.30% VSS)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - IR drop at the strap ends

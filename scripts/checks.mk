@@ -3,12 +3,15 @@
 #   cs-clear-check    CS# clear hold and setup through the reset arcs, slow and fast corner
 #   sck-insertion     SCK insertion delay and host output path, three corners
 #   spare-coverage    spare groups, their area, reach, clock, chain and reset
+#   supply-points     sign-off's supply points against the met5 strap ends of the layout
+#   supply-points-write  rewrite those points in the sign-off configuration from the layout
 #   clock-path-slew   fails if the constraints limit clock-path slew, which no script measures yet
 #   checks-test       each check on inputs that it must pass and inputs that it must fail
 # VARIABLES
 #   CHECKS_DEF        layout to check (eco.def)
 #   CHECKS_SPEF       parasitics for the timing checks, % standing for the corner (else extracted or estimated)
 #   CHECKS_DIR        reports (build/checks)
+#   CHECKS_CONFIG     sign-off configuration that holds the supply points
 # The scan shift and four-state simulations are in tools/checks.mk.
 
 BUILD ?= build
@@ -28,9 +31,9 @@ CHECKS_LEFS := PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
 CHECKS_SESSION := $(CHECKS_LEFS) SNC_SDC=$(CHECKS_SDC) SNC_DEF=$(CHECKS_DEF) \
     SNC_MACRO_LIBS="$(foreach sram,$(CHECKS_SRAMS),$(CHECKS_SRAM_DIR)/lib/$(sram)_TT_1p8V_25C.lib)"
 
-.PHONY: checks cs-clear-check sck-insertion spare-coverage clock-path-slew checks-test
+.PHONY: checks cs-clear-check sck-insertion spare-coverage supply-points supply-points-write clock-path-slew checks-test
 
-checks: cs-clear-check sck-insertion spare-coverage scan-shift xcheck xcheck-netlist clock-path-slew
+checks: cs-clear-check sck-insertion spare-coverage supply-points scan-shift xcheck xcheck-netlist clock-path-slew
 
 # CS# CLEAR
 CS_CLEAR_CORNERS := ss_100C_1v60 ff_n40C_1v95
@@ -62,6 +65,17 @@ spare-coverage:
 	mkdir -p $(CHECKS_DIR)
 	$(CHECKS_PYTHON) $(CHECKS_PROJECT)/scripts/spare_coverage.py $(CHECKS_DEF) > $(CHECKS_DIR)/spare_coverage.txt; \
 	    status=$$?; cat $(CHECKS_DIR)/spare_coverage.txt; exit $$status
+
+# SUPPLY POINTS
+CHECKS_CONFIG ?= $(CHECKS_PROJECT)/signoff/sambre_snc.toml
+
+supply-points:
+	mkdir -p $(CHECKS_DIR)
+	$(CHECKS_PYTHON) $(CHECKS_PROJECT)/scripts/supply_points.py $(CHECKS_DEF) --check $(CHECKS_CONFIG) \
+	    > $(CHECKS_DIR)/supply_points.txt; status=$$?; cat $(CHECKS_DIR)/supply_points.txt; exit $$status
+
+supply-points-write:
+	$(CHECKS_PYTHON) $(CHECKS_PROJECT)/scripts/supply_points.py $(CHECKS_DEF) --write $(CHECKS_CONFIG)
 
 # SCAN NETLIST
 # The netlist and the chain lengths of the layout, for the scan shift simulation.
