@@ -1225,6 +1225,9 @@ Test and spare cells
   and a scan chain of the logic around it, and on the reset of most of its neighbours
   (tied off where most have none), so that a flop used by an ECO clocks and resets like
   them. Its data input stays tied low until an ECO uses it.
+- The two groups nearest the middle of the AHB pins are the exception. Their flops are on
+  the ungated clk tree, the core reset and a clk chain, for the respin's REFRESH register
+  and its phase flop. The AHB logic around them is on hclk and gated clocks.
 
 Metal-only respin
 -----------------
@@ -1247,5 +1250,12 @@ own sign-off under the same limits.
    ``STATUS`` returns it and clears it, and a page that sets it in the same cycle wins.
    The flop is a clk spare near the AHB logic and is cleared by ``rst_n``. The base
    ``STATUS`` read decode is reused.
+
+   A clk register sees the address phase of the read on two clk edges, and only the second
+   is an hclk edge that loads ``ahb_hrdata``. A clear on the first would lose the bit, so a
+   second clk spare, ``hclk_phase``, toggles on every clk edge and is cleared by the fabric
+   reset, which releases on an hclk edge. It is high in the clk cycles that end on an hclk
+   edge, and the read clears REFRESH only there. The read decode therefore has 20 ns to
+   REFRESH, which the respin's constraints must state as two clk cycles from the AHB inputs.
 
 Each change is proven equivalent to the changed RTL and signed off again.
