@@ -54,14 +54,14 @@ floorplan-check: place
 floorplan-check-test:
 	$(PYTHON) tests/check_floorplan/run_test.py
 
-# Constraints, macros, supplies, routing and slack of the flow's routed layout, before the ECO
-# stage, which takes as long again. Misses that signoff/pending lists do not fail it.
-route-gate: final
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) -D stage=final --only constrained,sdc,exceptions,macros,grid,routing,slack \
+# Constraints, macros, supplies, routing, slack and electrical rules of the repaired layout that
+# sign-off reads. Misses that signoff/pending lists do not fail it.
+route-gate: eco
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only constrained,sdc,exceptions,macros,grid,routing,slack,electrical \
 	    --out $(BUILD)/signoff/route
 
 # CONTINUOUS INTEGRATION
-ci: check-model check-cases unit checks-test floorplan-check-test xcheck bench place early floorplan-check final route-gate equiv equiv-selftest
+ci: check-model check-cases unit checks-test floorplan-check-test xcheck bench place early floorplan-check eco route-gate checks equiv equiv-selftest
 
 # FULL SIGN-OFF
 signoff: eco

@@ -41,7 +41,7 @@ that last updated this table is the one that holds it.
 | Hold at ff | 0 | +0.128 ns | Second whole sign-off run |
 | Slew and capacitance | Liberty and SDC limits | 1 slew pin at ss (2.09 ns against 1.5), capacitance met | Second whole sign-off run |
 | Router violations, antennas, DRC, LVS | none | 0, 0, pass, pass | Second whole sign-off run |
-| Static IR drop | at most 3% a rail | 0.05% (every top strap fed) | Second whole sign-off run |
+| Static IR drop, fed at the met5 strap ends | at most 3% a rail | 0.29% VDD, 0.30% VSS | IR drop at the strap ends |
 | Power on the workload | reported | 114.7 mW (typical corner) | Second whole sign-off run |
 | SCK insertion delay (own check) | at most 3.5 ns | 2.61 ns at ss, 1.46 at tt, 0.95 at ff | Second whole sign-off run |
 | CS# clear against SCK (own check) | no negative slack | met at ss and ff (gated flops +0.19 ns at ss) | Second whole sign-off run |
@@ -65,8 +65,10 @@ Known weaknesses, not yet covered by a check:
 - Global-route overflow at the present outline is 22,000 to 26,000 tracks, which the detailed
   router clears; timing after routing moves with small changes to the flow, and the ECO stage
   converges in four to six rounds.
-- Sign-off's IR drop feeds the grid over every top strap, so 0.05% says little until real supply
-  points are given. SRAM power and timing rest on typical-only views and are estimates.
+- SRAM power and timing rest on typical-only views and are estimates, so the IR drop is one too.
+- The met5 straps, which are the supply pins, stop 5.52 um and 5.96 um short of the west and east
+  die edges. An abstract that blocks met5 over the whole outline would leave the parent no way
+  to them.
 - A mutant that would keep buffer 2 from the READY role is argued to be invisible from outside,
   not proved, and a FREE buffer stuck in READY is not tested. The page-done counter's binary copy
   can be inverted without effect at the outputs (the surviving mutant).
@@ -84,6 +86,7 @@ Known weaknesses, not yet covered by a check:
 | `tests/cases/` | vectors written by `model/gen_cases.py` |
 | `tests/unit/`, `tests/checks/`, `tests/check_floorplan/` | unit benches, and the bad inputs that each own check must fail on |
 | `doc/` | specification, interface, design review, integration notes |
+| `eco/` | revision B (metal-only respin) as a patch against `rtl/` |
 | `constraints/` | SDC for the `func` and `shift` modes and the layout |
 | `flow/` | layout settings and hook scripts (OpenROAD commands) |
 | `scripts/` | the project's own checks |
@@ -105,6 +108,11 @@ macro, supply, routing and slack checks on the routed layout, and equivalence ch
 final netlist against the RTL with its self-test. It takes about 30 minutes on 8 cores. `make`
 alone builds the layout through the ECO stage and both pictures; `make signoff` builds the same
 and runs the own checks and the whole sign-off (about an hour).
+
+`make respin-dryrun` maps revision B onto the spare cells of a copy of the layout
+(`RESPIN_BASE_DB`, by default `build/layout/eco.odb`) and writes `build/respin/dryrun.txt`.
+`make equiv-synth-b` proves the synthesis of revision B against its RTL, and `make equiv-respin`
+compares the patched netlist with it, which does not decide yet. None of them is part of `make ci`.
 
 The project needs the `signoff` command (the project's sign-off; only `SIGNOFF PASS` is signed
 off), OpenROAD-flow-scripts in `$FLOW_HOME`, the sky130A kit in `$PDK_ROOT`, OpenROAD, Verilator,
