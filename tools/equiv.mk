@@ -79,7 +79,58 @@ equiv-selftest: equiv-layout-netlist $(EQUIV_DIR)/reference_noscan.v
 	    --remove-port scan_out --misconnect 'ahb_hrdata[0]' 'ahb_hrdata[1]'
 	$(call equiv_job,selftest,equiv/reference_noscan.v,equiv/selftest.v,$(EQUIV_SCAN_CONSTANTS),--expect difference --port 'ahb_hrdata[0]')
 
-.PHONY: equiv equiv-synth equiv-layout equiv-layout-netlist equiv-selftest equiv-synth-b equiv-respin
+# MUTANTS
+# A mutant that no bench run can catch is proved equal to its module at the module's ports, which
+# are its only connection to the block. The patch goes onto a copy of the module's sources, the
+# copy is synthesized, and its netlist is proved equal first to the mutated RTL and then to the
+# RTL. The self-test applies a mutant that loses every other event, which must differ at pulse.
+MUTANT_DIR := $(EQUIV_DIR)/mutants
+MUTANT_BUDGET ?= 300
+PAGE_DONE_TOP := gray_count_sync
+PAGE_DONE_FILES := rtl/sync_2ff.sv rtl/gray_count_sync.sv
+PAGE_DONE_CLOCKS := 'src_clk', 'dst_clk'
+PAGE_DONE_RESET := src_rst_n: 0, dst_rst_n: 0
+PAGE_DONE_LIB := $(firstword $(EQUIV_LIBS))
+
+# $(1) job, $(2) golden and $(3) netlist below the build folder, $(4) what the verdict expects
+define mutant_job
+	sed -e 's|@GOLDEN@|$(2)|g' -e 's|@NETLIST@|$(3)|' -e 's|@TOP@|$(PAGE_DONE_TOP)|g' \
+	    -e "s|@RESET@|$(PAGE_DONE_RESET)|" -e "s|@CLOCKS@|$(PAGE_DONE_CLOCKS)|" \
+	    -e "s|@LIBERTY@|'$(PAGE_DONE_LIB)'|" -e 's|@JOB@|equiv/mutants/$(1)|g' \
+	    -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@BUDGET@|$(MUTANT_BUDGET)|' \
+	    $(EQUIV_TOOLS)/module_job.yaml.in > $(MUTANT_DIR)/$(1).yaml
+	rm -f $(MUTANT_DIR)/$(1).json
+	$(EQUIV_RUN) $(EQCHECK) --config equiv/mutants/$(1).yaml > equiv/mutants/$(1).out 2>&1; echo $$? > equiv/mutants/$(1).exit
+	$(PYTHON) $(EQUIV_TOOLS)/verdict.py $(MUTANT_DIR)/$(1).json --exit-code $$(cat $(MUTANT_DIR)/$(1).exit) $(4)
+endef
+
+# $(1) patch name in tests/mutants, $(2) what the verdict against the RTL expects
+define page_done_mutant
+	rm -rf $(MUTANT_DIR)/$(1) && mkdir -p $(MUTANT_DIR)/$(1)/rtl
+	cp $(addprefix $(PROJECT)/,$(PAGE_DONE_FILES)) $(MUTANT_DIR)/$(1)/rtl/
+	patch -s -p1 -d $(MUTANT_DIR)/$(1) --no-backup-if-mismatch < $(PROJECT)/tests/mutants/$(1).patch
+	cd $(MUTANT_DIR)/$(1) && TMPDIR=/tmp EDA_NO_STAMP=1 $(GATESYN) ref --top $(PAGE_DONE_TOP) --lib $(PAGE_DONE_LIB) \
+	    --threads $(EQUIV_THREADS) -o reference.v $(PAGE_DONE_FILES) > reference.log 2>&1
+	cd $(MUTANT_DIR)/$(1) && TMPDIR=/tmp EDA_NO_STAMP=1 $(GATESYN) --top $(PAGE_DONE_TOP) --lib $(PAGE_DONE_LIB) \
+	    --threads $(EQUIV_THREADS) --same-polarity -o netlist.v $(PAGE_DONE_FILES) > netlist.log 2>&1
+	$(call mutant_job,$(1)_own,equiv/mutants/$(1)/reference.v,equiv/mutants/$(1)/netlist.v,)
+	$(call mutant_job,$(1),equiv/mutants/page_done/reference.v,equiv/mutants/$(1)/netlist.v,$(2))
+endef
+
+$(MUTANT_DIR)/page_done/reference.v: $(PAGE_DONE_FILES)
+	mkdir -p $(MUTANT_DIR)/page_done
+	cd $(PROJECT) && TMPDIR=/tmp EDA_NO_STAMP=1 $(GATESYN) ref --top $(PAGE_DONE_TOP) --lib $(PAGE_DONE_LIB) \
+	    --threads $(EQUIV_THREADS) -o $(abspath $@) $(PAGE_DONE_FILES) > $(abspath $(MUTANT_DIR))/page_done/reference.log 2>&1
+
+equiv-mutants: equiv-mutant-page-done equiv-mutant-selftest
+
+# Mutant 27 of the sign-off draw: bit 1 of src_bin inverted at the input of its increment.
+equiv-mutant-page-done: $(MUTANT_DIR)/page_done/reference.v
+	$(call page_done_mutant,page_done_27,)
+
+equiv-mutant-selftest: $(MUTANT_DIR)/page_done/reference.v
+	$(call page_done_mutant,page_done_gray_bit0,--expect difference --port pulse)
+
 
 # RESPIN
 # Revision B's synthesis against its RTL, and the dry run's patched layout netlist against the
@@ -100,3 +151,6 @@ equiv-respin: $(EQUIV_DIR)/reference_respin.v $(NETLIST)
 	@test -f $(RESPIN_DIR)/patched.v || { echo "equiv: no patched netlist, run make respin-dryrun"; exit 1; }
 	$(PYTHON) $(EQUIV_TOOLS)/netlist_copy.py $(RESPIN_DIR)/patched.v $(EQUIV_DIR)/respin.v --remove-port scan_out
 	$(call equiv_job,respin,equiv/reference_respin.v,equiv/respin.v,$(EQUIV_SCAN_CONSTANTS))
+
+.PHONY: equiv equiv-synth equiv-layout equiv-layout-netlist equiv-selftest equiv-synth-b equiv-respin \
+    equiv-mutants equiv-mutant-page-done equiv-mutant-selftest
