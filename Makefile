@@ -11,7 +11,7 @@ include tools/equiv.mk
 include tools/checks.mk
 include scripts/checks.mk
 
-.PHONY: all ci check-model check-cases unit bench early floorplan-check floorplan-check-test route-gate signoff clean
+.PHONY: all ci check-model check-cases unit bench-bad bench early floorplan-check floorplan-check-test route-gate signoff clean
 
 all: eco layout-picture routed-picture
 
@@ -41,6 +41,11 @@ $(UNIT_DIR)/%.pass: tests/unit/%.f tests/unit/%.sv $(UNIT_DIR)/vectors.stamp $(w
 	    test $$status -eq 0 && grep -q '^PASS' $(UNIT_DIR)/$*.log
 	touch $@
 
+# BAD COPIES
+# The benches on copies of the RTL broken by the patches in tests/mutants, each of which must fail.
+bench-bad:
+	$(PYTHON) tests/mutants/run_bad_copies.py --build $(abspath $(BUILD))/bad --verilator $(VERILATOR)
+
 # SIGN-OFF GROUPS
 bench:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
@@ -61,7 +66,8 @@ route-gate: eco
 	    --out $(BUILD)/signoff/route
 
 # CONTINUOUS INTEGRATION
-ci: check-model check-cases unit checks-test floorplan-check-test xcheck bench place early floorplan-check eco route-gate checks equiv equiv-selftest
+ci: check-model check-cases unit bench-bad checks-test floorplan-check-test xcheck bench equiv-mutants place early floorplan-check \
+    eco route-gate checks equiv equiv-selftest
 
 # FULL SIGN-OFF
 signoff: eco

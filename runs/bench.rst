@@ -50,3 +50,53 @@ that failed before its fix: a lane time of 1,158 cycles when both lanes handed o
 corrections at once (the fix arbiter now serves the older codeword first; 1,128 after), a
 codeword's lane time lost from LANE_CYCLES (632 read for about 1,124; 1,128 after), and CRNR set
 one SCK edge before the wrap. With these checks the bench takes 20.6 s of runs under load.
+
+Mutants and buffer roles
+------------------------
+
+The bench groups ran again with the checks on dropped READY pages in ``+test=program``
+(``signoff run signoff/sambre_snc.toml -j 3 --only lock,design,bench,coverage,mutants``,
+output folder ``build/signoff/tb_final``). All twelve runs passed, in 16.1 s of simulation
+together.
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  bench        17 of 17 items passed, 80 s
+   PASS  coverage     3 of 3 items passed, 116 s
+   PASS  mutants      2 of 2 items passed, 378 s
+           note: survivor 27 (all): rtl/gray_count_sync.sv:18: u_host.u_page_done.src_bin[1]
+           inverted in 'src_bin + 1'b1'
+   figures: bench_lane_cycles=1128
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before (run ``tb_mut``, same command without coverage)
+     - after (run ``tb_final``)
+   * - mutants over all modules
+     - 29 of 30, survivor 27
+     - 29 of 30, survivor 27
+   * - mutants in control logic
+     - 20 of 20
+     - 20 of 20
+   * - lines, branches
+     - not run
+     - 99.87% (1,538 of 1,540), 98.37% (662 of 673)
+   * - lane cycles, smallest and largest over the runs
+     - 1,128 in the workload
+     - 1,128 in the workload, 1,121 to 1,131
+
+Mutant 27 cannot be caught at the ports. ``make equiv-mutant-page-done`` proves it equal to the
+RTL at the ports of ``gray_count_sync`` in under a second, and ``make equiv-mutant-selftest``
+finds its broken mutant different at ``pulse``. With the self-test's patch put in place of
+mutant 27, ``make equiv-mutant-page-done`` failed with "not proved equivalent". Proofs of
+mutant 27 and of the buffer 2 copy on the whole block (mutated synthesis netlist against the
+RTL, ``equiv-synth``'s job with a 900 s budget) ended without an answer after 726 s and
+681 s, while the unmutated netlist passed the same job in 24 s.
+
+``make bench-bad`` caught all five of its cases (2 min 46 s on 3 cores). The copy that keeps
+buffer 2 out of the READY role passes all twelve testbench runs, the new checks included, and
+is caught only by ``core_page_ctrl_tb``. Not run for this record: gate-level simulation and the
+layout checks.

@@ -33,6 +33,14 @@ column gives the title of the run's record in this folder.
      - -
      - -
      - Bench run
+   * - bench groups with the dropped READY pages (tb_final)
+     - RTL simulation, coverage, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Bench run
    * - first placement (plan's floorplan)
      - placement
      - clk -0.099 / -0.099, hclk +2.469, sck +3.156 (ideal clocks)

@@ -1583,6 +1583,65 @@ module sambre_snc_tb;
       expect_no_command($sformatf("copy-back %0d", index));
     end
     note("13h with CONT 1, 84h into the spare with the next page READY, 10h: HOST pages from buffers 1 and 0 programmed");
+
+    // Dropped READY pages
+    // A READY page dropped by a CS# rise or by FFh must go back to FREE and be cleared, and must
+    // not be offered again. A buffer that stayed READY would leave two buffers to rotate: the 02h
+    // straight after the following page read would then wait for a clear and drop the bytes that
+    // overflow the load queue, and a second such drop would leave no buffer for a page read.
+    // After rst_n the two drops and the continuous read after them put buffers 0, 2 and 1 in the
+    // READY role in turn.
+    core_reset_pulse(RST_MIN_CYCLES);
+    wait_ready(CLEAR_MAX_CYCLES * clk_period + 2000.0);
+    set_mode(MODE_X8);
+    for (int page = 0; page < 8; page++) array_place(20*64 + page, SLOT_STREAM + page);
+    for (int round = 0; round < 2; round++) begin
+      row = 20*64 + 3*round;
+      set_feature(FEATURE_CONFIG, 8'h01);
+      wait_array_idle();
+      log_clear();
+      page_read(row, SLOT_STREAM + 3*round, $sformatf("drop %0d page", round));
+      wait_array_idle();
+      clk_wait(READY_AFTER_LAST_BEAT);
+      expect_command(0, row + 1, $sformatf("drop %0d prefetch", round));
+      if (round == 0) begin
+        read_cache(OP_READ_CACHE, 0, 8, 1'b1);
+        compare_read(SLOT_STREAM, 0, "read whose CS# rise drops the READY page");
+      end else begin
+        spi_command(OP_RESET);
+      end
+      #(T_STATUS);
+      read_cache(OP_READ_CACHE, 4344, 16, 1'b1);
+      compare_stream('{SLOT_STREAM + 3*round}, 4344, $sformatf("wrap after drop %0d", round));
+      #(T_STATUS);
+      expect_status(8'h40, 8'h40, $sformatf("CRNR at the wrap after drop %0d: the dropped page was offered", round));
+
+      set_feature(FEATURE_CONFIG, 8'h00);
+      page_read(row + 2, SLOT_STREAM + 3*round + 2, $sformatf("page read after drop %0d", round));
+      load_tx_from_case(PROGRAM_PARTIAL);
+      program_load(OP_PROGRAM_LOAD, 0, 0, 512);
+      #(T_STATUS);
+      read_cache(OP_READ_CACHE, 0, 520, 1'b1);
+      compare_load(PROGRAM_PARTIAL, 0, $sformatf("02h right after the page read after drop %0d", round));
+      expect_no_command($sformatf("drop %0d", round));
+    end
+
+    set_feature(FEATURE_CONFIG, 8'h01);
+    wait_array_idle();
+    log_clear();
+    page_read(20*64 + 6, SLOT_STREAM + 6, "continuous read after two drops");
+    wait_array_idle();
+    clk_wait(READY_AFTER_LAST_BEAT);
+    expect_command(0, 20*64 + 7, "prefetch after two drops");
+    read_cache(OP_READ_CACHE, 4320, 64, 1'b1);
+    compare_stream('{SLOT_STREAM + 6, SLOT_STREAM + 7}, 4320, "wrap to a refilled buffer after two drops");
+    #(T_STATUS);
+    expect_status(8'h40, 8'h00, "CRNR after a wrap to a refilled buffer");
+    set_feature(FEATURE_CONFIG, 8'h00);
+    wait_array_idle();
+    if (log_op.size() > 0) expect_command(0, 20*64 + 8, "prefetch after the wrap");
+    expect_no_command("continuous read after two drops");
+    note("READY pages dropped by CS# and by FFh: the wrap misses, 02h right after the next 13h keeps its bytes, a later wrap streams the new page");
   endtask
 
   // RUN: PAGE READ

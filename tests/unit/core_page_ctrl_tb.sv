@@ -637,6 +637,29 @@ module core_page_ctrl_tb #(
     end
   end
 
+  // READY ROLE
+  // A buffer holds the READY role while it is the published next buffer and at no other time,
+  // and every buffer must have held it by the end of the sequence.
+  logic [2:0] ready_seen;
+  int         role_errors;
+
+  always @(negedge clk) begin
+    if (rst_n) begin
+      for (int buffer = 0; buffer < 3; buffer++) begin
+        if ((role[buffer] == 2'd2) != (next_ready && next_buffer == 2'(buffer))) begin
+          if (role_errors < 6) begin
+            $display("FAIL cycle %0d: buffer %0d has role %0d while next_ready is %b for buffer %0d", cycle, buffer,
+                     role[buffer], next_ready, next_buffer);
+          end
+          role_errors++;
+        end
+        if (role[buffer] == 2'd2) begin
+          ready_seen[buffer] = 1'b1;
+        end
+      end
+    end
+  end
+
   // CHECK HELPERS
   task automatic expect_bit(input string what, input logic value, input logic wanted);
     checks++;
@@ -733,6 +756,8 @@ module core_page_ctrl_tb #(
     end
     errors = 0;
     checks = 0;
+    role_errors = 0;
+    ready_seen = '0;
     worst_cycles = 0;
     read_clk = 1'b0;
     p1_csb = '1;
@@ -948,6 +973,22 @@ module core_page_ctrl_tb #(
     wait_idle("reset command");
     expect_bit("WEL after FFh", st_wel, 1'b0);
 
+    // BUFFER 2 IN THE READY ROLE
+    // Buffer 2 is HOST here, and 0 and 1 are clean. The 13h takes buffer 0 and frees buffer 2,
+    // which is then the only FREE buffer that is not clean, so the prefetch fills it.
+    command(8'h1F, 24'h0000B0, 8'h01);
+    command(8'h13, 24'd105, 8'd0);
+    wait_idle("continuous read from buffer 0");
+    expect_value("host buffer of the continuous read", host_buffer, 0);
+    while (!next_ready) begin
+      @(negedge clk);
+    end
+    expect_value("buffer of the prefetch", next_buffer, 2);
+    check_page(next_buffer, 9, "prefetch into buffer 2");
+    command(8'hFF, 24'd0, 8'd0);
+    command(8'h1F, 24'h0000B0, 8'h00);
+    wait_idle("reset command after the prefetch");
+
     // LANE CYCLES
     // The register runs on to the last correction write, at most one write
     // per two cycles for 16 corrections after the lane's own figure.
@@ -957,6 +998,12 @@ module core_page_ctrl_tb #(
       errors++;
     end
     $display("lane_cycles %0d (lanes report %0d)", lane_cycles, worst_cycles);
+
+    // READY ROLE OVER THE SEQUENCE
+    errors += role_errors;
+    for (int buffer = 0; buffer < 3; buffer++) begin
+      expect_bit($sformatf("buffer %0d held the READY role", buffer), ready_seen[buffer], 1'b1);
+    end
 
     $display("core_page_ctrl_tb: %0d checks, %0d errors", checks, errors);
     if (errors == 0) begin

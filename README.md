@@ -69,9 +69,10 @@ Known weaknesses, not yet covered by a check:
 - The met5 straps, which are the supply pins, stop 5.52 um and 5.96 um short of the west and east
   die edges. An abstract that blocks met5 over the whole outline would leave the parent no way
   to them.
-- A mutant that would keep buffer 2 from the READY role is argued to be invisible from outside,
-  not proved, and a FREE buffer stuck in READY is not tested. The page-done counter's binary copy
-  can be inverted without effect at the outputs (the surviving mutant).
+- Buffer 2 kept out of the READY role is caught by the unit bench of `page_ctrl` only. No effect
+  at the block's ports is known, and a proof that there is none ended without an answer. The
+  surviving mutant 27 (page-done counter) is proved equal to the RTL at its module's ports, not
+  on the whole block. See the Sambre-SNC verification plan, sections Buffer roles and Mutants.
 - CI gates the flow's routed layout before the ECO stage; sign-off reads the layout after it.
 - A make target that needs the ECO layout runs the layout flow first whenever a committed input
   is newer than its results.
@@ -85,7 +86,8 @@ Known weaknesses, not yet covered by a check:
 | `model/` | Python reference model of the code, the page and the host view |
 | `tests/cases/` | vectors written by `model/gen_cases.py` |
 | `tests/unit/`, `tests/checks/`, `tests/check_floorplan/` | unit benches, and the bad inputs that each own check must fail on |
-| `doc/` | specification, interface, design review, integration notes |
+| `tests/mutants/` | RTL patches: mutants proved equal to the RTL, and broken copies that the benches must fail on |
+| `doc/` | specification, interface, design review, integration notes, verification plan |
 | `eco/` | revision B (metal-only respin) as a patch against `rtl/` |
 | `constraints/` | SDC for the `func` and `shift` modes and the layout |
 | `flow/` | layout settings and hook scripts (OpenROAD commands) |
@@ -100,10 +102,11 @@ The test command is
 
     make ci
 
-It runs the model's self-check, the unit benches, the own checks against their bad inputs,
-a four-state reset simulation, the testbench with coverage and mutants under the sign-off
-command, synthesis and the layout flow at full size through detailed routing and the GDS, the
-early sign-off run on the placed DEF, the floorplan check, the sign-off command's constraint,
+It runs the model's self-check, the unit benches, the benches on broken RTL copies, the own
+checks against their bad inputs, a four-state reset simulation, the testbench with coverage and
+mutants under the sign-off command, the equivalence proof of the surviving mutant, synthesis
+and the layout flow at full size through detailed routing and the GDS, the early sign-off run
+on the placed DEF, the floorplan check, the sign-off command's constraint,
 macro, supply, routing and slack checks on the routed layout, and equivalence checking of the
 final netlist against the RTL with its self-test. It takes about 30 minutes on 8 cores. `make`
 alone builds the layout through the ECO stage and both pictures; `make signoff` builds the same
