@@ -110,6 +110,10 @@ final: route
 	cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_DIR)/final.gds
 
 # ECO
+# The ECO stage runs outside the flow, so it reads the flow settings that it shares from the
+# flow's configuration.
+flow_setting = $(shell sed -n 's/^export $(1) = //p' $(PROJECT)/flow/config.mk)
+
 # Repair on the routed database, then the GDS of the result through the flow's own report and
 # merge steps under a variant of its own.
 ECO_RESULTS := $(LAYOUT_DIR)/results/sky130hd/sambre_snc/eco
@@ -122,9 +126,12 @@ eco: $(LAYOUT_DIR)/eco.gds
 
 $(LAYOUT_RESULTS)/6_final.odb: | final ;
 
-$(LAYOUT_DIR)/eco.def: $(LAYOUT_RESULTS)/6_final.odb $(SDC) $(PROJECT)/flow/eco_repair.tcl $(PROJECT)/flow/global_route.tcl
+$(LAYOUT_DIR)/eco.def: $(LAYOUT_RESULTS)/6_final.odb $(SDC) $(PROJECT)/flow/eco_repair.tcl $(PROJECT)/flow/global_route.tcl \
+    $(PROJECT)/flow/spare_connect.tcl $(PROJECT)/flow/config.mk
 	env -u SIGNOFF_MODE TMPDIR=/tmp SNC_DB=$(LAYOUT_RESULTS)/6_final.odb SNC_SDC=$(SDC) \
 	    SNC_BUILD=$(abspath $(BUILD)) SNC_OUT=$(LAYOUT_DIR)/eco PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+	    SNC_SPARE_CLOCK_GROUPS="$(call flow_setting,SNC_SPARE_CLOCK_GROUPS)" \
+	    SNC_SPARE_CLOCK_POINT="$(call flow_setting,SNC_SPARE_CLOCK_POINT)" \
 	    $(LAYPNR) -threads $(LAYOUT_CORES) -exit $(PROJECT)/flow/eco_repair.tcl > $(LAYOUT_DIR)/eco.log 2>&1
 
 $(LAYOUT_DIR)/eco.gds: $(LAYOUT_DIR)/eco.def
