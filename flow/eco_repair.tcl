@@ -55,18 +55,6 @@ proc net_pins {net} {
 
 remove_fillers
 
-# RESET TREE RELEASED
-# The reset trees are kept from the flow's repairs, which would string chains of buffers on them.
-# Their routed wires are known here, so repair may buffer a branch that the router laid long.
-foreach inst [$block getInsts] {
-    if {![string match reset_tree_* [$inst getName]]} continue
-    $inst setDoNotTouch 0
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { $net setDoNotTouch 0 }
-    }
-}
-
 # REPAIR ROUNDS
 # Where the south band and the middle gap are full, the router takes some new nets on detours
 # several times their length, which only the extraction after routing shows. Each round repairs
@@ -95,6 +83,11 @@ for {set round 1} {$round <= 6} {incr round} {
     }
 
     global_route -start_incremental
+
+    # Spare flops
+    # Legalization after the tree and global routing moves flops by a few sites, which can give a
+    # spare flop other nearest neighbours than it had when the tree was built.
+    if {$round == 1} { source [file join [file dirname [info script]] spare_connect.tcl] }
 
     # CS# input buffer
     # host_cs_n drives the kept CS# clear delay directly, so the flow's port buffering passed it
