@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import itertools
 import os
 import re
 import sys
@@ -16,6 +17,7 @@ CLOCK_GATE = re.compile(r"__s?dlclkp_")
 TIE = re.compile(r"__conb_")
 CLOCK_PORTS = {"clk": "clk", "hclk": "hclk", "host_sck": "sck"}
 NEIGHBOURS = 8
+TIE_UM = 0.005
 
 
 class Unreadable(Exception):
@@ -211,6 +213,15 @@ def majority(values):
     return collections.Counter(values).most_common(1)[0][0]
 
 
+def tie_leaders(nearer, tied):
+    """Leaders of the nearest NEIGHBOURS values over every choice among the flops tied at the
+    last place, since a tie in distance may be broken either way by the flow."""
+    result = set()
+    for choice in itertools.combinations(range(len(tied)), NEIGHBOURS - len(nearer)):
+        result |= leaders(nearer + [tied[i] for i in choice])
+    return result
+
+
 def leaders(values):
     """Values that share the highest count; an even split leaves more than one."""
     counts = collections.Counter(v for v in values if v is not None)
@@ -357,11 +368,15 @@ def check(args, lefs):
                 misses["data"] += 1
                 details.append("%s data input not tied low" % name)
             continue
-        order = numpy.argsort(((flop_points - (x, y)) ** 2).sum(axis=1), kind="stable")[:NEIGHBOURS]
-        around = [flops[i][0] for i in order]
+        distances = numpy.sqrt(((flop_points - (x, y)) ** 2).sum(axis=1))
+        order = numpy.argsort(distances, kind="stable")
+        last = distances[order[NEIGHBOURS - 1]]
+        nearer = [flops[i][0] for i in order if distances[i] < last - TIE_UM]
+        tied = [flops[i][0] for i in order[:NEIGHBOURS + 16] if abs(distances[i] - last) <= TIE_UM]
+        around = nearer + tied
 
         clock_net = netlist.clock_net_of(name)
-        around_nets = leaders(netlist.clock_net_of(f) for f in around)
+        around_nets = tie_leaders(list(map(netlist.clock_net_of, nearer)), list(map(netlist.clock_net_of, tied)))
         if clock_net is None or clock_net not in around_nets:
             misses["clock"] += 1
             details.append("%s on clock %s, neighbours on %s" % (name, clock_net, " or ".join(sorted(around_nets))))
@@ -379,7 +394,8 @@ def check(args, lefs):
 
         # A flop reset straight from a port is a synchronizer stage and counts as having none.
         reset = netlist.reset_of(name)
-        around_resets = leaders("none" if r and r.startswith("port ") else r for r in map(netlist.reset_of, around))
+        reset_value = lambda flop: "none" if netlist.reset_of(flop) and netlist.reset_of(flop).startswith("port ") else netlist.reset_of(flop)
+        around_resets = tie_leaders(list(map(reset_value, nearer)), list(map(reset_value, tied)))
         if reset not in around_resets:
             misses["reset"] += 1
             details.append("%s reset from %s, neighbours from %s" % (name, reset, " or ".join(sorted(map(str, around_resets)))))
