@@ -3,8 +3,9 @@ Sambre-SNC design review
 
 The plan was reviewed against the customer's requirements before design work, by
 working concrete cases through it: ordinary operation, limits, errors and mode changes,
-and the budgets. Findings R1 to R12 come from that review, and R13 to R17 from a second
-review of the specification's own hazards. Each fix is part of the Sambre-SNC
+and the budgets. Findings R1 to R12 come from that review, R13 to R17 from a second
+review of the specification's own hazards, and R18 to R25 from the closure of the base
+layout. Each fix is part of the Sambre-SNC
 specification or of its interface note.
 
 Bench runs are named by their plusargs (``+test=NAME``). Layout runs are recorded in
@@ -202,3 +203,83 @@ Bench runs are named by their plusargs (``+test=NAME``). Layout runs are recorde
        independent of the threshold, and is cleared by a ``STATUS`` read.
      - Respin bench with the patch applied (``+test=page_read`` at counts 13, 14 and
        15) and equivalence checking of the ECO. Planned, after base sign-off.
+   * - R18
+     - high
+     - CS# into its clk synchronizer. The host budget lets CS# arrive 13 ns after the SCK
+       edge, and the crossing bound of one core period (10 ns) counted from that edge, so
+       no layout could meet it (-4.15 ns in func and -9.18 ns in shift at ss).
+     - The bound on ``host_cs_n`` into clk counts from the SCK edge and is one SCK period
+       (20 ns), which leaves 7 ns inside the block in func and 4 ns in shift. Layout keeps
+       the shift share. Every crossing inside the block keeps its 10 ns bound.
+     - Setup in both modes at every corner (run record "Third whole sign-off run").
+   * - R19
+     - high
+     - The core reset reaches 1,432 reset pins from one synchronizer. Repair strung about
+       40 buffers along one net across the die (9.2 ns), and recovery missed by 0.35 ns
+       at ss. A tree that the ECO stage was allowed to repair got chains again (-3.45 ns).
+     - A flow script builds each synchronized reset as a placed tree after global
+       placement: sinks halved by location down to groups of 20 pins within 240 um, a
+       buffer at each group's centre, repeaters every 800 um on branches over 300 um. Its
+       nets and buffers are kept from every later repair.
+     - Recovery and removal at ss, tt and ff (run record "Third whole sign-off run").
+   * - R20
+     - medium
+     - Setup at ss after the ECO stage: the program path's beat to ``beat_data``
+       (-0.467 ns) and the solver's ``update_phase`` to ``delta`` (-0.101 ns). The first
+       ran through two nets of 2.5 mm that join cells 250 um apart: the router had laid
+       them around the crowded south band.
+     - No change of its own. Both paths met in the layout with the reset trees, where the
+       reset no longer takes repair's buffers and wires across the die.
+     - Setup at ss: both paths met; the worst miss is now R21's (run record "Third whole
+       sign-off run").
+   * - R21
+     - high
+     - Detours after the ECO stage. ECO repair buffers a net, and the new net is rerouted
+       around the macros when the row channel is full: one host read-data net joins cells
+       240 um apart with 4,090 um of wire. Its load sees 4.0 ns of slew at ss, three host
+       read-data endpoints miss setup by up to 0.525 ns, and a met3 wire rerouted into
+       ``u_buf1_hi`` breaks the antenna side-area ratio (535 against 400). Repair cannot
+       buffer a routed detour, so six rounds leave it.
+     - Not fixed. ECO reroutes with the full tracks of met1 to met4, in place of the
+       flow's pin-access reserve, ended worse (-0.296 ns and six slew pins on a trial at
+       five threads) and were dropped. The cause is the overflow of R23.
+     - Listed in the pending list (run record "Third whole sign-off run"). Open.
+   * - R22
+     - medium
+     - The respin's REFRESH flop must be a clk spare near the STATUS logic on the core
+       reset and an ungated leaf. In routing run int3 the three clk spares there had their
+       reset tied high, as their neighbours had none. With aligned hclk a STATUS read is
+       seen on two clk edges, so one flop cannot clear REFRESH on the read and let a set in
+       the same cycle win.
+     - The two spare groups nearest the middle of the AHB pins keep their flops on the
+       ungated clk tree, the core reset and a clk chain. Revision B adds a phase flop on the
+       second spare and clears REFRESH only in the hclk phase.
+     - Spare coverage check (kept rule); respin dry run: 10 spare cells for the octal
+       dummy count, 24 for REFRESH (run record "Respin dry run"). The phase flop's
+       multicycle path has no bench assertion yet: open for the respin.
+   * - R23
+     - medium
+     - Global route ends 23,000 to 28,500 tracks over at the present outline, and the
+       detailed router lays some nets several mm long around the macros, which costs
+       setup and slew after every ECO.
+     - Three placements of the program path, the page controller and buffer 2's port and
+       a taller north band moved the crossings without removing them: each buffer port has
+       about 400 nets to its macros and 400 to its clients.
+     - Run record "Routing margin at the present outline" (best 23,389). Open.
+   * - R24
+     - low
+     - IR drop fed over every met5 strap along its length read 0.05%, while the parent
+       can join the straps only at their ends.
+     - Sign-off feeds each strap at its two ends, from points that a check holds to the
+       layout's straps.
+     - 0.29% (VDD) and 0.30% (VSS) on run int3 (run record "IR drop at the strap ends").
+   * - R25
+     - medium
+     - A FREE buffer stuck in READY and buffer 2 kept out of READY were not tested, and
+       the page-done mutant survived.
+     - A dropped READY page is tested from the ports, every buffer must take the READY
+       role in the page-control bench, and the surviving mutant is proved equal to its
+       module at the module's ports.
+     - ``+test=program``, ``core_page_ctrl_tb``, ``make bench-bad`` and
+       ``make equiv-mutants`` (Sambre-SNC verification plan, sections Buffer roles and
+       Mutants).

@@ -558,7 +558,19 @@ The framed snapshot serves the same purpose, because any number of updates while
 stopped shows as a change, and the core's ``done_count`` travels inside it. Every
 synchronizer is a ``sync_2ff`` or ``sync_3ff`` whose first stage feeds only its second.
 Crossing paths are bounded at one clk period by a maximum-delay constraint without
-hold checks.
+hold checks. CS# into its clk synchronizer is the exception (review case R18): the host
+may launch it 13 ns after an SCK edge, so its bound counts from that edge and is one SCK
+period (20 ns), which leaves 7 ns inside the block in ``func`` and 4 ns in ``shift``.
+
+Resets
+~~~~~~
+
+Each synchronized reset (``u_core_reset`` and ``u_fabric_reset``) reaches its flops
+through a buffer tree that the flow builds after global placement (review case R19). The
+sinks are halved by location down to groups of at most 20 pins within 240 um, each group
+gets a buffer at its centre, and a branch longer than 300 um gets repeaters every 800 um.
+The tree is kept from every later repair, since repair strung chains of buffers along the
+reset nets whenever it was allowed to.
 
 Status bridge
 ~~~~~~~~~~~~~

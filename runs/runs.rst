@@ -145,3 +145,43 @@ column gives the title of the run's record in this folder.
      - -
      - -
      - IR drop at the strap ends
+   * - routing margin, runs base, a1, a2, a3 (5 threads, to global route)
+     - clock tree and global route
+     - after the tree: sck +0.060, +0.036, +0.149, +0.666
+     - -
+     - 23,389; 32,146; 29,141; 24,008
+     - -
+     - -
+     - Routing margin at the present outline
+   * - ci10: clean checkout with the reset trees, ECO allowed to repair them
+     - GDS after ECO; CI steps
+     - func ss: recovery -3.445 (chains strung on the reset trees), setup -0.301
+     - -
+     - 25,899
+     - 0
+     - -
+     - Third whole sign-off run
+   * - ci10 with the reset trees kept from ECO repair
+     - GDS after ECO; make signoff, then a whole run with --record
+     - func ss: -0.525 (one detoured net); recovery +0.454
+     - +0.131
+     - 25,899
+     - 0
+     - 827,476 um2 of cells
+     - Third whole sign-off run
+   * - ci10 ECO with full tracks for the reroutes (5 threads, not kept)
+     - ECO stage
+     - ECO's own estimate -0.296, 6 slew pins
+     - +0.068
+     - -
+     - 0
+     - -
+     - Third whole sign-off run
+   * - respin dry run on the ci10 layout
+     - spare mapping and placement timing
+     - change 1 +7.81; change 2 +3.16 with two clk cycles
+     - +0.38
+     - -
+     - -
+     - 10 and 24 spare cells
+     - Respin dry run

@@ -10,61 +10,63 @@ sky130hd block, `sambre_snc`, at 100 MHz with two decoder lanes.
 
 ![Routed layout](doc/images/routed.png)
 
-The routed and repaired layout (routing run int3, after the ECO stage): three rows of buffer
+The routed and repaired layout (third whole sign-off run, after the ECO stage): three rows of buffer
 macros (256x32, 512x32, 512x32 from west to east) against the west edge, host logic in the west
 band, the two decoder lanes in the east column, the AHB logic in the north band.
 
 ## Status
 
-Not signed off. The RTL is frozen at commit `ad360a7` ("Hold the persistent SCK registers and
-the port-1 reads while the delayed CS# clear is high"); from there on an RTL change needs a
-reason from a report, a review or a failing test. `make` builds the layout from the committed
-files through routing and an ECO stage to a repaired database and GDS, and the last whole
-sign-off run, on that layout (run record "Second whole sign-off run"), ended SIGNOFF FAIL with
-26 checks passing: slack failed on a reset recovery that was not yet listed, the record had no
-earlier figures, and one slew pin stayed open. Every miss of that run now stands in the pending
-list. The outline from the 55% rule did not route and the
-layout keeps the first outline (run record "Fixed outline at 55% starting utilization").
-Figures come from the runs named in the last column, each recorded under `runs/`; the commit
-that last updated this table is the one that holds it.
+Not signed off: SIGNOFF FAIL before the record was renewed, three items open besides the die
+area (run record "Third whole sign-off run"). The RTL is frozen at commit `ad360a7`. `make`
+builds the layout from the committed files through routing and an ECO stage to a repaired
+database and GDS. `make signoff` on that layout ran every own check green and the whole
+sign-off with 24 checks passing; a second whole run wrote the record. What stays open is one
+host read-data net that the router lays 4 mm long after the ECO stage (setup -0.525 ns on three
+endpoints and one slew pin), one antenna wire into an SRAM pin, the die-area goal from the 55%
+rule, and the routing overflow that causes the first two. Figures come from the runs named in
+the last column, each recorded under `runs/`; the commit that last updated this table holds
+them.
 
 | Target (specification) | Limit | Measured | Run record |
 |---|---|---|---|
-| Lane service time per codeword (`bench_max_lane_cycles`) | at most 1,150 core cycles | 1,128 in the workload, 1,131 at most | Bench run; Second whole sign-off run |
-| Bench runs | all pass | 12 of 12 on the RTL, and on the synthesis and final netlists from four starts | Second whole sign-off run |
-| Line and branch coverage (no exclusions) | 90% each | 99.9% and 98.4% | Second whole sign-off run |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | Second whole sign-off run |
-| Synthesized cells (planned 83,000; at most 1.5 x 166,000) | about 83,000 | 73,689 at LANES = 2 | Second whole sign-off run |
-| Outline at 55% starting utilization | 2,409 x 1,606 um, 3,868,854 um2 | not routed in three arrangements; layout at 2,570 x 1,713 um, 40.1% | Fixed outline at 55% starting utilization |
-| Setup at ss, func | 0 | -4.15 ns CS# crossing (limit conflict); -0.47, -0.10, -0.06 ns on three more paths | Second whole sign-off run |
-| Recovery at ss, func | 0 | -0.35 ns, core reset into buffer 0's port (5 endpoints) | Second whole sign-off run |
-| Hold at ff | 0 | +0.128 ns | Second whole sign-off run |
-| Slew and capacitance | Liberty and SDC limits | 1 slew pin at ss (2.09 ns against 1.5), capacitance met | Second whole sign-off run |
-| Router violations, antennas, DRC, LVS | none | 0, 0, pass, pass | Second whole sign-off run |
-| Static IR drop, fed at the met5 strap ends | at most 3% a rail | 0.29% VDD, 0.30% VSS | IR drop at the strap ends |
-| Power on the workload | reported | 114.7 mW (typical corner) | Second whole sign-off run |
-| SCK insertion delay (own check) | at most 3.5 ns | 2.61 ns at ss, 1.46 at tt, 0.95 at ff | Second whole sign-off run |
-| CS# clear against SCK (own check) | no negative slack | met at ss and ff (gated flops +0.19 ns at ss) | Second whole sign-off run |
-| Scan shift (own check) | every chain | 16 of 16 chains on the repaired layout | Second whole sign-off run |
-| Spare groups (own check) | 2 to 3% of cell area, 100 um reach, neighbours' clock, chain, reset | 2.60%, 69.4 um, 363 of 364 on their neighbours' clock net | Second whole sign-off run |
-| Four-state reset simulation (own check) | no unknown control output | passes on the RTL and the synthesis netlist | Second whole sign-off run |
+| Lane service time per codeword (`bench_max_lane_cycles`) | at most 1,150 core cycles | 1,128 in the workload, 1,131 at most | Third whole sign-off run |
+| Bench runs | all pass | 12 of 12 on the RTL, and on the synthesis and final netlists from four starts | Third whole sign-off run |
+| Line and branch coverage (no exclusions) | 90% each | 99.9% and 98.4% | Third whole sign-off run |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 (the survivor proved equal at its module's ports), 20 of 20 | Third whole sign-off run; Bench run |
+| Synthesized cells (planned 83,000; at most 1.5 x 166,000) | about 83,000 | 73,689 at LANES = 2 | Third whole sign-off run |
+| Die area at 55% starting utilization (goal) | at most 3,868,854 um2 | 4,402,410 um2 (2,570 x 1,713 um, 40.1%); the 55% outline did not route in three arrangements | Fixed outline at 55% starting utilization |
+| Setup, every mode and corner | 0 | -0.525 ns at ss in func, 3 host read-data endpoints behind one detoured net; shift +0.710 ns (CS# into its synchronizer, 20 ns bound) | Third whole sign-off run |
+| Recovery and removal | 0 | recovery +0.454 ns at ss (core reset tree), removal +0.296 ns at ff | Third whole sign-off run |
+| Hold at ff | 0 | +0.131 ns | Third whole sign-off run |
+| Slew, capacitance, fanout | Liberty and SDC limits | 1 slew pin (4.0 ns at ss, on the detoured net), capacitance and fanout met | Third whole sign-off run |
+| Router violations, antennas, DRC, LVS | none | 0, 1 net (met3 wire into an SRAM pin, ratio 535 against 400), pass, pass | Third whole sign-off run |
+| Static IR drop, fed at the met5 strap ends | at most 3% a rail | 0.29% VDD, 0.30% VSS | Third whole sign-off run |
+| Power on the workload | reported | 114.8 mW (typical corner) | Third whole sign-off run |
+| Global-route overflow | none | 23,389 to 28,420 tracks over; three attempts missed | Routing margin at the present outline |
+| SCK insertion delay (own check) | at most 3.5 ns | 2.72 ns at ss, 1.53 at tt, 1.00 at ff | Third whole sign-off run |
+| Host output path from the SCK pin (own check) | 7 ns less 0.6 ns | +2.24 ns at ss | Third whole sign-off run |
+| CS# clear against SCK (own check) | no negative slack | met at ss and ff (gated flops +0.317 ns at ss) | Third whole sign-off run |
+| Scan shift (own check) | every chain | 16 of 16 chains on the repaired layout | Third whole sign-off run |
+| Spare groups (own check) | 2 to 3% of cell area, 100 um reach, neighbours' clock, chain, reset | 2.60%, 68.9 um, 364 of 364 (2 kept on the ungated clk tree for the respin) | Third whole sign-off run |
+| Four-state reset simulation (own check) | no unknown control output | passes on the RTL and the synthesis netlist | Third whole sign-off run |
+| Respin readiness (dry run) | at most 30 spare cells a change | 10 and 24 | Respin dry run |
 
 Open items stand in `signoff/pending`, each with its figure:
 
-- The CS# synchronizer path cannot meet the 10 ns crossing bound with the host's 13 ns input
-  budget, a conflict of the limits. Its row names the setup items by mode and corner, so it
-  also covers the three other setup paths at ss above, which are open work.
-- The core reset reaches its far flops through a chain of about 40 slew buffers that placement
-  repair builds on one long net, which misses recovery at ss. The reset needs a buffer tree.
-- One slew pin after the ECO stage.
-- The 55% outline.
-- One spare flop whose neighbours moved to other clock gates after the tree.
+- One net of the host's port-1 read path joins cells 240 um apart in the channel between the
+  lower macro rows and is routed 4,090 um long after the ECO stage. It costs three host
+  read-data endpoints up to 0.525 ns at ss and leaves one slew pin; ECO repair cannot buffer a
+  routed detour.
+- One met3 wire that an ECO reroute made into `u_buf1_hi`'s `web0` breaks the antenna
+  side-area ratio (535 against 400).
+- The die-area goal: the 55% outline did not route.
+- Global route ends over capacity at the present outline, which forces the detours above.
 
 Known weaknesses, not yet covered by a check:
 
-- Global-route overflow at the present outline is 22,000 to 26,000 tracks, which the detailed
-  router clears; timing after routing moves with small changes to the flow, and the ECO stage
-  converges in four to six rounds.
+- Timing after routing moves with small changes to the flow, and the ECO stage ran all six
+  rounds without clearing the detoured net. A trial that gave the ECO's reroutes the full
+  tracks ended worse and was dropped.
 - SRAM power and timing rest on typical-only views and are estimates, so the IR drop is one too.
 - The met5 straps, which are the supply pins, stop 5.52 um and 5.96 um short of the west and east
   die edges. An abstract that blocks met5 over the whole outline would leave the parent no way
@@ -73,7 +75,11 @@ Known weaknesses, not yet covered by a check:
   at the block's ports is known, and a proof that there is none ended without an answer. The
   surviving mutant 27 (page-done counter) is proved equal to the RTL at its module's ports, not
   on the whole block. See the Sambre-SNC verification plan, sections Buffer roles and Mutants.
-- CI gates the flow's routed layout before the ECO stage; sign-off reads the layout after it.
+- The spare check accepts either side of a distance tie at a spare flop's eighth neighbour; no
+  test input exercises such a tie.
+- The respin's REFRESH clear needs a second spare flop and a two-cycle path that has no bench
+  assertion yet, and the patched netlist's equivalence with revision B did not decide (run
+  record "Respin dry run").
 - A make target that needs the ECO layout runs the layout flow first whenever a committed input
   is newer than its results.
 
@@ -105,12 +111,13 @@ The test command is
 It runs the model's self-check, the unit benches, the benches on broken RTL copies, the own
 checks against their bad inputs, a four-state reset simulation, the testbench with coverage and
 mutants under the sign-off command, the equivalence proof of the surviving mutant, synthesis
-and the layout flow at full size through detailed routing and the GDS, the early sign-off run
-on the placed DEF, the floorplan check, the sign-off command's constraint,
-macro, supply, routing and slack checks on the routed layout, and equivalence checking of the
-final netlist against the RTL with its self-test. It takes about 30 minutes on 8 cores. `make`
-alone builds the layout through the ECO stage and both pictures; `make signoff` builds the same
-and runs the own checks and the whole sign-off (about an hour).
+and the layout flow at full size through detailed routing, the GDS and the ECO stage, the early
+sign-off run on the placed DEF, the floorplan check, the sign-off command's constraint, macro,
+supply, routing, slack and electrical checks on the repaired layout, the own layout checks on
+it, and equivalence checking of the final netlist against the RTL with its self-test. It takes
+about an hour on 8 cores (58 minutes on a clean checkout with the ECO stage's six rounds).
+`make` alone builds the layout through the ECO stage and both pictures; `make signoff` builds
+the same and runs the own checks and the whole sign-off (about 25 minutes more).
 
 `make respin-dryrun` maps revision B onto the spare cells of a copy of the layout
 (`RESPIN_BASE_DB`, by default `build/layout/eco.odb`) and writes `build/respin/dryrun.txt`.
