@@ -11,6 +11,10 @@ read_db $::env(SNC_DB)
 source $::env(SNC_PLAN)
 
 set block [ord::get_db_block]
+
+# The reset trees are dont_touch in the base, which stops odb from joining a spare flop to them.
+# The patch only adds loads there, so the flag is lifted on this copy.
+foreach net [$block getNets] { if {[$net isDoNotTouch]} { $net setDoNotTouch 0 } }
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {$::env(SNC_SPARE_REACH) * $dbu}]
 set limit $::env(SNC_RESPIN_LIMIT)
