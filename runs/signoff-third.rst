@@ -27,6 +27,12 @@ on the same layout.
 
 Before the pending list was renewed the verdict was SIGNOFF FAIL with 24 checks passing. The
 three misses besides the goal all come from one cause and now stand in ``signoff/pending``.
+The second whole run on the same layout, with the renewed list and ``--record``, ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN sambre_snc (not signed off): 24 passed; open: antenna, slack, electrical,
+   goals; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 Figures by class
 ----------------
