@@ -16,11 +16,12 @@ band, the two decoder lanes in the east column, the AHB logic in the north band.
 
 ## Status
 
-Not signed off: SIGNOFF FAIL before the record was renewed, three items open besides the die
-area (run record "Third whole sign-off run"). The RTL is frozen at commit `ad360a7`. `make`
-builds the layout from the committed files through routing and an ECO stage to a repaired
-database and GDS. `make signoff` on that layout ran every own check green and the whole
-sign-off with 24 checks passing; a second whole run wrote the record. What stays open is one
+Not signed off. The last whole sign-off run ended SIGNOFF OPEN with 24 checks passing and
+antenna, slack, electrical and the die-area goal open on listed rows (run record "Third whole
+sign-off run"). The RTL is frozen at commit `ad360a7`. `make` builds the layout from the
+committed files through routing and an ECO stage to a repaired database and GDS. `make signoff`
+on that layout ran every own check green and the whole sign-off, and a second whole run on the
+same layout, with the renewed pending list, wrote the record. What stays open is one
 host read-data net that the router lays 4 mm long after the ECO stage (setup -0.525 ns on three
 endpoints and one slew pin), one antenna wire into an SRAM pin, the die-area goal from the 55%
 rule, and the routing overflow that causes the first two. Figures come from the runs named in
