@@ -272,7 +272,8 @@ Bench runs are named by their plusargs (``+test=NAME``). Layout runs are recorde
        can join the straps only at their ends.
      - Sign-off feeds each strap at its two ends, from points that a check holds to the
        layout's straps.
-     - 0.29% (VDD) and 0.30% (VSS) on run int3 (run record "IR drop at the strap ends").
+     - 0.29% (VDD) and 0.30% (VSS) on run int3 (run record "IR drop at the strap ends")
+       and on the closure layout (run record "Third whole sign-off run").
    * - R25
      - medium
      - A FREE buffer stuck in READY and buffer 2 kept out of READY were not tested, and

@@ -167,7 +167,8 @@ square. The workload draws 114.7 mW, which is 63.7 mA on each rail, or 1.03 mA f
 the 62 straps of a net. Fed at both ends under an even load, a strap drops I R / 8 at its
 middle, 5.9 mV or 0.33% of 1.8 V. The met4 straps spread the load between straps, and the
 sign-off run on the repaired layout of routing run int3 gives 0.29% on ``VDD`` and 0.30% on
-``VSS`` (run record "IR drop at the strap ends"), about a tenth of the budget.
+``VSS`` (run record "IR drop at the strap ends"), about a tenth of the budget, and the closure
+layout the same (run record "Third whole sign-off run").
 
 Hand-off views
 --------------
