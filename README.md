@@ -116,7 +116,7 @@ and the layout flow at full size through detailed routing, the GDS and the ECO s
 sign-off run on the placed DEF, the floorplan check, the sign-off command's constraint, macro,
 supply, routing, slack and electrical checks on the repaired layout, the own layout checks on
 it, and equivalence checking of the final netlist against the RTL with its self-test. It takes
-about an hour on 8 cores (58 minutes on a clean checkout with the ECO stage's six rounds).
+about 75 minutes on 8 cores (72 minutes on a clean checkout of commit `90b7b97`).
 `make` alone builds the layout through the ECO stage and both pictures; `make signoff` builds
 the same and runs the own checks and the whole sign-off (about 25 minutes more).
 
