@@ -182,6 +182,8 @@ for {set round 1} {$round <= 6} {incr round} {
     }
 }
 
+source [file join [file dirname [info script]] detour_reroute.tcl]
+
 # FILL AND SUPPLIES
 filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 global_connect
