@@ -127,11 +127,11 @@ eco: $(LAYOUT_DIR)/eco.gds
 $(LAYOUT_RESULTS)/6_final.odb: | final ;
 
 $(LAYOUT_DIR)/eco.def: $(LAYOUT_RESULTS)/6_final.odb $(SDC) $(PROJECT)/flow/eco_repair.tcl $(PROJECT)/flow/global_route.tcl \
-    $(PROJECT)/flow/spare_connect.tcl $(PROJECT)/flow/config.mk
+    $(PROJECT)/flow/spare_connect.tcl $(PROJECT)/flow/detour_reroute.tcl $(TOOLS_DIR)/detour_bound.tcl $(PROJECT)/flow/config.mk
 	env -u SIGNOFF_MODE TMPDIR=/tmp SNC_DB=$(LAYOUT_RESULTS)/6_final.odb SNC_SDC=$(SDC) \
 	    SNC_BUILD=$(abspath $(BUILD)) SNC_OUT=$(LAYOUT_DIR)/eco PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
 	    SNC_SPARE_CLOCK_GROUPS="$(call flow_setting,SNC_SPARE_CLOCK_GROUPS)" \
-	    SNC_SPARE_CLOCK_POINT="$(call flow_setting,SNC_SPARE_CLOCK_POINT)" \
+	    SNC_SPARE_CLOCK_POINT="$(call flow_setting,SNC_SPARE_CLOCK_POINT)" SNC_ROUTE_HOOK=$(abspath $(TOOLS_DIR))/detour_bound.tcl \
 	    $(LAYPNR) -threads $(LAYOUT_CORES) -exit $(PROJECT)/flow/eco_repair.tcl > $(LAYOUT_DIR)/eco.log 2>&1
 
 $(LAYOUT_DIR)/eco.gds: $(LAYOUT_DIR)/eco.def
