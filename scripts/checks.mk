@@ -67,7 +67,7 @@ spare-coverage:
 	    status=$$?; cat $(CHECKS_DIR)/spare_coverage.txt; exit $$status
 
 # SUPPLY POINTS
-CHECKS_CONFIG ?= $(CHECKS_PROJECT)/signoff/sambre_snc.toml
+CHECKS_CONFIG ?= $(CHECKS_PROJECT)/signoff/sambre_snc.common.toml
 
 supply-points:
 	mkdir -p $(CHECKS_DIR)
