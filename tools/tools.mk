@@ -8,7 +8,8 @@
 #   layout-picture   PNG of the placed design
 #   routed-picture   PNG of the repaired routed design with its signal wires
 #   congestion-picture  PNG of cell density and global-routing overflow, with overflow by zone
-#   respin-dryrun    revision B mapped onto the spare cells of a scratch copy of the layout, in build/respin
+#   respin           revision B mapped onto the spare cells of the repaired layout and its changed nets routed,
+#                    with respin.def, respin.gds and the report respin.txt in build/respin
 #   layout-STEP      one stage of the layout flow (floorplan, place, cts, ...)
 # VARIABLES
 #   BUILD            build folder (build)
@@ -16,7 +17,7 @@
 #   SYNTH_THREADS    synthesis threads (8)
 #   LAYOUT_CORES     layout threads (8)
 #   LAYOUT_SEED      placement seed (0)
-#   RESPIN_BASE_DB   layout that the dry run copies (build/layout/eco.odb)
+#   RESPIN_BASE_DB   layout that the respin starts from (build/layout/eco.odb)
 #   RESPIN_LIMIT     spare cells allowed for each change (30)
 
 BUILD ?= build
@@ -167,25 +168,41 @@ $(LAYOUT_DIR)/congestion.png: $(LAYOUT_RESULTS)/4_cts.odb $(PROJECT)/flow/conges
 	    $(foreach lef,$(wildcard $(abspath $(BUILD))/views/*.lef),--lef $(lef)) \
 	    --image $@ > $(LAYOUT_DIR)/congestion_zones.txt
 
-# RESPIN DRY RUN
-# The changed registers of revision B are found on a netlist of the layout copy, each change is
-# mapped onto the spare kinds, and the router's database takes the mapped cells on free spares.
-# The plan must refuse a mapped change with one wrong connection before the layout step runs.
+# RESPIN
+# The changed registers of revision B are found on a netlist of the base layout, each change is
+# mapped onto the spare kinds, the router's database takes the mapped cells on free spares, and
+# only the nets whose pins changed are routed again. The plan must refuse a mapped change with one
+# wrong connection before the layout step runs.
 RESPIN_BASE_DB ?= $(LAYOUT_DIR)/eco.odb
 RESPIN_LIMIT ?= 30
 RESPIN_DIR := $(abspath $(BUILD)/respin)
+RESPIN_RESULTS := $(LAYOUT_DIR)/results/sky130hd/sambre_snc/respin
+RESPIN_SDC := $(PROJECT)/constraints/sambre_snc.sdc $(PROJECT)/constraints/sambre_snc_b.sdc
+respin_setting = $(shell sed -n 's/^export $(1) = //p' $(PROJECT)/flow/respin_config.mk)
 RESPIN_SRAMS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef
-RESPIN_ECO := python3 $(PROJECT)/scripts/respin_eco.py --base $(RESPIN_DIR)/base.v --revision $(abspath $(NETLIST_B)) \
+RESPIN_ECO := PYTHONHASHSEED=0 python3 $(PROJECT)/scripts/respin_eco.py --base $(RESPIN_DIR)/base.v --revision $(abspath $(NETLIST_B)) \
     --liberty $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
     --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
     --lef $(RESPIN_SRAMS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef --lef $(RESPIN_SRAMS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+ORFS_RESPIN := env -u SIGNOFF_MODE $(MAKE) -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(LAYOUT_DIR) FLOW_VARIANT=respin \
+    SNC_BUILD=$(abspath $(BUILD)) SNC_NETLIST=$(abspath $(NETLIST)) \
+    OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(LAYOUT_CORES)
 
-respin-dryrun: $(NETLIST_B)
+RESPIN_RUN = env -u SIGNOFF_MODE SNC_DB=$(RESPIN_BASE_DB) SNC_PLAN=$(RESPIN_DIR)/plan.tcl SNC_SDC="$(RESPIN_SDC)" \
+    SNC_BUILD=$(abspath $(BUILD)) PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd SNC_RESPIN_LIMIT=$(RESPIN_LIMIT) \
+    SNC_SPARE_REACH="$(call respin_setting,SNC_RESPIN_REACH_UM)" SNC_RESPIN_NET_UM="$(call respin_setting,SNC_RESPIN_NET_UM)" \
+    SNC_RESPIN_ACCESS_UM="$(call respin_setting,SNC_RESPIN_ACCESS_UM)" SNC_RESPIN_NEAR="$(call respin_setting,SNC_RESPIN_NEAR)"
+
+respin: $(RESPIN_DIR)/respin.gds
+
+$(RESPIN_DIR)/respin.def: $(LAYOUT_DIR)/eco.def $(NETLIST_B) $(RESPIN_SDC) $(PROJECT)/scripts/respin_eco.py \
+    $(TOOLS_DIR)/respin_map.tcl $(PROJECT)/flow/respin_eco.tcl $(PROJECT)/flow/respin_route.tcl \
+    $(PROJECT)/flow/respin_netlist.tcl $(PROJECT)/flow/global_route.tcl $(PROJECT)/flow/respin_config.mk
 	test -f $(RESPIN_BASE_DB) && ls $(abspath $(BUILD))/views/*.lib > /dev/null
 	rm -rf $(RESPIN_DIR)
 	mkdir -p $(RESPIN_DIR)/selftest
-	cp $(RESPIN_BASE_DB) $(RESPIN_DIR)/scratch.odb
-	SNC_DB=$(RESPIN_DIR)/scratch.odb SNC_NETLIST=$(RESPIN_DIR)/base.v \
+	SNC_DB=$(RESPIN_BASE_DB) SNC_NETLIST=$(RESPIN_DIR)/base.v \
 	    $(LAYPNR) -exit $(PROJECT)/flow/respin_netlist.tcl > $(RESPIN_DIR)/base_netlist.log 2>&1
 	$(RESPIN_ECO) --out $(RESPIN_DIR) cones > $(RESPIN_DIR)/cones.log 2>&1 || { cat $(RESPIN_DIR)/cones.log; exit 1; }
 	cd $(RESPIN_DIR) && for patch in patch_*.v; do \
@@ -198,12 +215,23 @@ respin-dryrun: $(NETLIST_B)
 	cmp -s $(RESPIN_DIR)/mapped_1.v $(RESPIN_DIR)/selftest/mapped_1.v && { echo "respin self-test: no input to change"; exit 1; } || true
 	$(RESPIN_ECO) --out $(RESPIN_DIR)/selftest plan > $(RESPIN_DIR)/selftest/plan.log 2>&1; test $$? -eq 1 && grep -q WRONG $(RESPIN_DIR)/selftest/plan.log
 	$(RESPIN_ECO) --out $(RESPIN_DIR) plan > $(RESPIN_DIR)/plan.log 2>&1; status=$$?; cat $(RESPIN_DIR)/plan.log; test $$status -eq 0
-	env -u SIGNOFF_MODE SNC_DB=$(RESPIN_DIR)/scratch.odb SNC_PLAN=$(RESPIN_DIR)/plan.tcl SNC_SDC=$(SDC) \
-	    SNC_BUILD=$(abspath $(BUILD)) PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd SNC_SPARE_REACH=100 SNC_RESPIN_LIMIT=$(RESPIN_LIMIT) \
-	    SNC_REPORT=$(RESPIN_DIR)/dryrun.txt SNC_NETLIST=$(RESPIN_DIR)/patched.v \
-	    $(LAYPNR) -threads $(LAYOUT_CORES) -exit $(PROJECT)/flow/respin_dryrun.tcl > $(RESPIN_DIR)/dryrun.log 2>&1 \
-	    || { tail -20 $(RESPIN_DIR)/dryrun.log; exit 1; }
-	cat $(RESPIN_DIR)/dryrun.txt
-	! grep -q "OVER THE LIMIT" $(RESPIN_DIR)/dryrun.txt
+	$(RESPIN_RUN) SNC_REPORT=$(RESPIN_DIR)/first.txt SNC_NETLIST=$(RESPIN_DIR)/first.v SNC_RESPIN_SLACK_OUT=$(RESPIN_DIR)/slack.txt \
+	    $(LAYPNR) -threads $(LAYOUT_CORES) -exit $(PROJECT)/flow/respin_eco.tcl > $(RESPIN_DIR)/first.log 2>&1 \
+	    || { tail -20 $(RESPIN_DIR)/first.log; exit 1; }
+	$(RESPIN_RUN) SNC_REPORT=$(RESPIN_DIR)/respin.txt SNC_NETLIST=$(RESPIN_DIR)/patched.v SNC_RESPIN_SLACK=$(RESPIN_DIR)/slack.txt \
+	    SNC_RESPIN_OUT=$(RESPIN_DIR)/respin SNC_RESPIN_ROUTE_ARGS="-bridge_antennas" \
+	    $(LAYPNR) -threads $(LAYOUT_CORES) -exit $(PROJECT)/flow/respin_eco.tcl > $(RESPIN_DIR)/respin.log 2>&1 \
+	    || { tail -20 $(RESPIN_DIR)/respin.log; exit 1; }
+	cat $(RESPIN_DIR)/respin.txt
+	! grep -q "OVER THE LIMIT" $(RESPIN_DIR)/respin.txt
 
-.PHONY: synth synth-b respin-dryrun place route final eco layout-picture routed-picture congestion-picture
+$(RESPIN_DIR)/respin.gds: $(RESPIN_DIR)/respin.def
+	rm -rf $(RESPIN_RESULTS) $(LAYOUT_DIR)/logs/sky130hd/sambre_snc/respin $(LAYOUT_DIR)/reports/sky130hd/sambre_snc/respin \
+	    $(LAYOUT_DIR)/objects/sky130hd/sambre_snc/respin
+	mkdir -p $(RESPIN_RESULTS)
+	cp $(RESPIN_DIR)/respin.odb $(RESPIN_RESULTS)/6_1_fill.odb
+	cp $(LAYOUT_RESULTS)/6_final.sdc $(RESPIN_RESULTS)/6_1_fill.sdc
+	$(ORFS_RESPIN) do-6_report do-gds > $(RESPIN_DIR)/respin_gds.log 2>&1
+	cp $(RESPIN_RESULTS)/6_final.gds $@
+
+.PHONY: synth synth-b respin place route final eco layout-picture routed-picture congestion-picture
