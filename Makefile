@@ -1,6 +1,7 @@
-# Sambre-SNC: make (placed layout), make ci (the checks that gate a landing), make signoff (everything)
+# Sambre-SNC: make (both revisions' layouts), make ci (the checks that gate a landing), make signoff (everything)
 SHELL := /bin/bash
 CONFIG := signoff/sambre_snc.toml
+CONFIG_B := signoff/sambre_snc_b.toml
 PYTHON ?= python3
 VERILATOR ?= verilator
 SIGNOFF ?= signoff
@@ -9,11 +10,13 @@ SIGNOFF_CORES ?= 8
 include tools/tools.mk
 include tools/equiv.mk
 include tools/checks.mk
+include tools/views.mk
 include scripts/checks.mk
 
-.PHONY: all ci check-model check-cases unit bench-bad bench early floorplan-check floorplan-check-test route-gate signoff clean
+.PHONY: all ci check-model check-cases unit bench-bad bench early floorplan-check floorplan-check-test route-gate \
+    route-gate-b checks-b signoff clean
 
-all: eco layout-picture routed-picture
+all: eco respin layout-picture routed-picture
 
 # MODEL
 check-model:
@@ -65,14 +68,30 @@ route-gate: eco
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only constrained,sdc,exceptions,macros,grid,routing,slack,electrical \
 	    --out $(BUILD)/signoff/route
 
+# REVISION B
+# The same subset on the respin layout, with the frozen base layers.
+route-gate-b: respin
+	$(SIGNOFF) run $(CONFIG_B) -j $(SIGNOFF_CORES) --only constrained,sdc,exceptions,macros,grid,routing,slack,electrical,frozen \
+	    --out $(BUILD)/signoff/route_b
+
+# The own checks on the respin layout. Spare coverage is left out, since the respin takes spare
+# cells and their groups no longer meet the base's rules.
+checks-b: respin
+	$(MAKE) -k cs-clear-check sck-insertion supply-points scan-shift xcheck xcheck-netlist \
+	    CHECKS_DEF=$(RESPIN_DIR)/respin.def CHECKS_DIR=$(abspath $(BUILD)/checks_b) \
+	    XCHECK_FILES="$(REVISION_B_FILES)" XCHECK_NETLIST=$(NETLIST_B)
+
 # CONTINUOUS INTEGRATION
 ci: check-model check-cases unit bench-bad checks-test floorplan-check-test xcheck bench equiv-mutants place early floorplan-check \
-    eco route-gate checks equiv equiv-selftest
+    eco route-gate checks equiv equiv-selftest respin route-gate-b
 
 # FULL SIGN-OFF
-signoff: eco
-	status=0; $(MAKE) -k checks || status=1; \
-	    $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; exit $$status
+# Both revisions, each with its hand-off views and own checks ahead of its whole sign-off run.
+signoff: eco respin
+	status=0; $(MAKE) views || status=1; $(MAKE) -k checks || status=1; \
+	    $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	    $(MAKE) views-b || status=1; $(MAKE) -k checks-b || status=1; \
+	    $(SIGNOFF) run $(CONFIG_B) -j $(SIGNOFF_CORES) || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

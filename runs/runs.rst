@@ -185,3 +185,11 @@ column gives the title of the run's record in this folder.
      - -
      - 10 and 24 spare cells
      - Respin dry run
+   * - hand-off views from the ci10 layout (4 threads a session)
+     - LEF and Liberty at ss, tt, ff
+     - model at ss: host inputs +0.009, AHB inputs +1.504 against the port budgets
+     - model at ff: +0.131 at the array inputs
+     - -
+     - -
+     - -
+     - Hand-off views from the closure layout

@@ -288,6 +288,31 @@ def supply_layout(fault=None):
 SUPPLY_POINTS = {"VDD": [(6.32, 30), (193.68, 30), (6.32, 80), (193.68, 80)], "VSS": [(6.32, 55), (193.68, 55)]}
 
 
+def abstract_text(fault=None, opened=False):
+    """An abstract of supply_layout(): the clk pin, the three straps as pins and a met5
+    obstruction over the whole core, as the layout tool writes it, or with opened straps. The
+    faults move the clk pin or leave out the VDD pin."""
+    clk = "0.6 49.93 0.74 50.07" if fault == "moved" else "0 49.93 0.14 50.07"
+    lines = ["VERSION 5.8 ;", "MACRO sambre_snc", "  CLASS BLOCK ;", "  SIZE 200 BY 100 ;",
+             "  PIN clk", "    DIRECTION INPUT ;", "    USE SIGNAL ;", "    PORT", "      LAYER met2 ;",
+             "        RECT  %s ;" % clk, "    END", "  END clk"]
+    for net, use, ys in (("VDD", "POWER", (30, 80)), ("VSS", "GROUND", (55,))):
+        if fault == "unpowered" and net == "VDD":
+            continue
+        lines += ["  PIN %s" % net, "    DIRECTION INOUT ;", "    USE %s ;" % use, "    PORT", "      LAYER met5 ;"]
+        lines += ["        RECT  5.52 %g 194.48 %g ;" % (y - 0.8, y + 0.8) for y in ys]
+        lines += ["    END", "  END %s" % net]
+    lines += ["  OBS"]
+    for layer in ("met1", "met2", "met3", "met4", "met5"):
+        lines += ["    LAYER %s ;" % layer]
+        if layer == "met5" and opened:
+            lines += ["     RECT  5.52 30.8 194.48 54.2 ;", "     RECT  5.52 55.8 194.48 79.2 ;"]
+        else:
+            lines += ["     RECT  5.52 10 194.48 90 ;"]
+    lines += ["  END", "END sambre_snc", "END LIBRARY"]
+    return "\n".join(lines) + "\n"
+
+
 # CASES
 def run(command, log):
     with open(log, "w") as handle:
@@ -376,6 +401,28 @@ def case_supply(work, fault=None):
     return MAKE + ["supply-points", "CHECKS_DEF=" + layout, "CHECKS_CONFIG=" + config, "CHECKS_DIR=" + folder]
 
 
+def case_abstract(work, fault=None):
+    """The good case opens the straps of the raw abstract, as make views does, and checks the
+    result. The faults are checked as written: raw (covered), opened with a moved pin or without
+    VDD, and one with no MACRO block."""
+    folder = os.path.join(work, "abstract_%s" % (fault or "good"))
+    os.makedirs(folder, exist_ok=True)
+    layout = os.path.join(folder, "layout.def")
+    supply_layout().write(layout)
+    lef = os.path.join(folder, "abstract.lef")
+    text = abstract_text(fault, opened=fault not in (None, "covered"))
+    if fault == "unreadable":
+        text = text.replace("MACRO sambre_snc", "MACRO_BROKEN sambre_snc")
+    script = [sys.executable, os.path.join(ROOT, "scripts", "abstract_lef.py")]
+    check = " ".join(script + ["check", lef, layout])
+    if fault is None:
+        raw = os.path.join(folder, "raw.lef")
+        open(raw, "w").write(text)
+        return ["sh", "-c", " ".join(script + ["open-straps", raw, lef]) + " && " + check]
+    open(lef, "w").write(text)
+    return ["sh", "-c", check]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Run each project check on inputs that must pass and on inputs that must fail.")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "checks", "tests"))
@@ -418,6 +465,11 @@ def main():
         ("supply points, short", case_supply(work, "short"), "fail", r"^MISS VSS strap through 55, east end stops 40 um from the die edge"),
         ("supply points, bare pin", case_supply(work, "bare"), "fail", r"^MISS VDD strap through 80, west end has no met5 wire"),
         ("supply points, no straps", case_supply(work, "unreadable"), "fail", r"cannot read the inputs: no supply pin"),
+        ("abstract, good", case_abstract(work), 0, r"^abstract check: met"),
+        ("abstract, covered straps", case_abstract(work, "covered"), 1, r"^supply straps under a met5 obstruction +3 +MISS"),
+        ("abstract, moved pin", case_abstract(work, "moved"), 1, r"^signal pins with the layout's direction and shapes +1 differ \(clk\) +MISS"),
+        ("abstract, no VDD pin", case_abstract(work, "unpowered"), 1, r"^VDD pin, USE POWER, met5 straps +0 of 2 +MISS"),
+        ("abstract, unreadable", case_abstract(work, "unreadable"), 2, r"abstract: cannot read the inputs: no MACRO block"),
         ("clock-path slew, project", case_slew(work, False), 0, r"clock-path slew: skipped"),
         ("clock-path slew, bad", case_slew(work, True), "fail", r"limits clock-path slew"),
     ]

@@ -83,6 +83,10 @@ Known weaknesses, not yet covered by a check:
   record "Respin dry run").
 - A make target that needs the ECO layout runs the layout flow first whenever a committed input
   is newer than its results.
+- The hand-off timing models hold early clock-to-output times within about 2 ps of the late
+  ones, so hold at the array and AHB outputs reads 0.1 to 0.6 ns better on them than in the
+  block, and they leave out the crossing bounds (run record "Hand-off views from the closure
+  layout"). The abstract has not been read at a parent level.
 
 ## Layout of the repository
 
@@ -97,6 +101,7 @@ Known weaknesses, not yet covered by a check:
 | `doc/` | specification, interface, design review, integration notes, verification plan |
 | `eco/` | revision B (metal-only respin) as a patch against `rtl/` |
 | `constraints/` | SDC for the `func` and `shift` modes and the layout |
+| `views/` | hand-off views: block LEF and Liberty at ss, tt and ff, written by `make views` |
 | `flow/` | layout settings and hook scripts (OpenROAD commands) |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, the locked limits, the pending list |
@@ -119,6 +124,12 @@ it, and equivalence checking of the final netlist against the RTL with its self-
 about 75 minutes on 8 cores (72 minutes on a clean checkout of commit `90b7b97`).
 `make` alone builds the layout through the ECO stage and both pictures; `make signoff` builds
 the same and runs the own checks and the whole sign-off (about 25 minutes more).
+
+`make views` writes the block LEF and a Liberty model at each sign-off corner from
+`build/layout/eco.odb` (or `VIEWS_DB`) into `build/views_out/sambre_snc/`, and checks the LEF
+against the layout. The copies in `views/` must equal them (sign-off check `rebuilt`), and
+`make signoff` builds them first. `make views-budgets` reports each model against the port
+budgets. The Sambre-SNC integration notes, section Hand-off views, describe them.
 
 `make respin-dryrun` maps revision B onto the spare cells of a copy of the layout
 (`RESPIN_BASE_DB`, by default `build/layout/eco.odb`) and writes `build/respin/dryrun.txt`.
