@@ -133,8 +133,16 @@ equiv-mutant-selftest: $(MUTANT_DIR)/page_done/reference.v
 
 
 # RESPIN
-# Revision B's synthesis against its RTL, and the dry run's patched layout netlist against the
-# same RTL. The second has the base synthesis for hints, since the layout's names come from there.
+# Revision B's synthesis against its RTL, and the patched layout netlist of the respin against the
+# same RTL. Both jobs take revision B's stages as hints. The layout keeps the base's names, but the
+# base's stages start from the base RTL and do not fit the revision's reference, so their ladder
+# leaves some 20,000 points to the search. A difference deep in a run takes minutes to find, hence
+# four threads and a longer budget than the base's jobs.
+EQUIV_RESPIN_NETLIST ?= $(RESPIN_DIR)/patched.v
+EQUIV_RESPIN_THREADS ?= 4
+EQUIV_RESPIN_BUDGET ?= 900
+EQUIV_RESPIN_HINTS = $(SYNTH_B_DIR:$(BUILD)/%=%)
+
 $(EQUIV_DIR)/reference_respin.v: $(REVISION_B_DIR)/rtl.stamp $(EQUIV_TOOLS)/x_findings.txt
 	mkdir -p $(EQUIV_DIR)
 	cd $(PROJECT) && TMPDIR=/tmp EDA_NO_STAMP=1 $(GATESYN) ref --top sambre_snc $(addprefix --lib ,$(EQUIV_LIBS)) \
@@ -145,12 +153,25 @@ $(EQUIV_DIR)/reference_respin.v: $(REVISION_B_DIR)/rtl.stamp $(EQUIV_TOOLS)/x_fi
 
 equiv-synth-b: $(EQUIV_DIR)/reference_respin.v $(NETLIST_B)
 	$(PYTHON) $(EQUIV_TOOLS)/netlist_copy.py $(NETLIST_B) $(EQUIV_DIR)/synth_b.v --remove-port scan_out
-	$(call equiv_job,synth_b,equiv/reference_respin.v,equiv/synth_b.v,,,$(SYNTH_B_DIR:$(BUILD)/%=%))
+	$(call equiv_job,synth_b,equiv/reference_respin.v,equiv/synth_b.v,,,$(EQUIV_RESPIN_HINTS))
 
-equiv-respin: $(EQUIV_DIR)/reference_respin.v $(NETLIST)
-	@test -f $(RESPIN_DIR)/patched.v || { echo "equiv: no patched netlist, run make respin-dryrun"; exit 1; }
-	$(PYTHON) $(EQUIV_TOOLS)/netlist_copy.py $(RESPIN_DIR)/patched.v $(EQUIV_DIR)/respin.v --remove-port scan_out
-	$(call equiv_job,respin,equiv/reference_respin.v,equiv/respin.v,$(EQUIV_SCAN_CONSTANTS))
+equiv-respin equiv-respin-selftest: EQUIV_THREADS = $(EQUIV_RESPIN_THREADS)
+equiv-respin equiv-respin-selftest: EQUIV_BUDGET = $(EQUIV_RESPIN_BUDGET)
+
+equiv-respin: $(EQUIV_DIR)/reference_respin.v $(NETLIST_B)
+	@test -f $(EQUIV_RESPIN_NETLIST) || { echo "equiv: no patched netlist $(EQUIV_RESPIN_NETLIST), run make respin"; exit 1; }
+	$(PYTHON) $(EQUIV_TOOLS)/netlist_copy.py $(EQUIV_RESPIN_NETLIST) $(EQUIV_DIR)/respin.v --remove-port scan_out
+	$(call equiv_job,respin,equiv/reference_respin.v,equiv/respin.v,$(EQUIV_SCAN_CONSTANTS),,$(EQUIV_RESPIN_HINTS))
+
+# The first spare gate that reads refresh reads hclk_phase instead. Whether it feeds the read data
+# or the next REFRESH, ahb_hrdata[16] shows it on a STATUS read a few cycles after the reset.
+RESPIN_SELFTEST_EXPECT := --expect difference --port 'ahb_hrdata[16]'
+
+equiv-respin-selftest: $(EQUIV_DIR)/reference_respin.v $(NETLIST_B)
+	@test -f $(EQUIV_RESPIN_NETLIST) || { echo "equiv: no patched netlist $(EQUIV_RESPIN_NETLIST), run make respin"; exit 1; }
+	$(PYTHON) $(EQUIV_TOOLS)/netlist_copy.py $(EQUIV_RESPIN_NETLIST) $(EQUIV_DIR)/respin_selftest.v \
+	    --remove-port scan_out --move-input refresh hclk_phase
+	$(call equiv_job,respin_selftest,equiv/reference_respin.v,equiv/respin_selftest.v,$(EQUIV_SCAN_CONSTANTS),$(RESPIN_SELFTEST_EXPECT),$(EQUIV_RESPIN_HINTS))
 
 .PHONY: equiv equiv-synth equiv-layout equiv-layout-netlist equiv-selftest equiv-synth-b equiv-respin \
-    equiv-mutants equiv-mutant-page-done equiv-mutant-selftest
+    equiv-respin-selftest equiv-mutants equiv-mutant-page-done equiv-mutant-selftest

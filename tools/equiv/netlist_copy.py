@@ -6,6 +6,7 @@ import sys
 INSTANCE = re.compile(r"^[ \t]*(sky130_\w+)[ \t]+(\\\S+|\S+)[ \t]*\((.*?)\);", re.MULTILINE | re.DOTALL)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]*)\s*\)")
 BUFFER = re.compile(r"sky130_fd_sc_hd__(clk)?buf_\d+")
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "HI", "LO"}
 
 
 def fail(message):
@@ -53,6 +54,31 @@ def misconnect(text, port, other):
     return text[:match.start(3)] + rewired + text[match.end(3):]
 
 
+def connects(text, net):
+    return any(value.strip() == net for match in INSTANCE.finditer(text) for _, value in PIN.findall(match.group(3)))
+
+
+# A wrong connection inside a respin change: the first spare gate that reads one net reads
+# another one instead.
+def move_input(text, net, other):
+    if not connects(text, other):
+        fail(f"no net {other}")
+    for match in INSTANCE.finditer(text):
+        name = match.group(2).strip()
+        if not name.startswith("spare_") or "__sdf" in match.group(1) or "__df" in match.group(1):
+            continue
+        pins = PIN.findall(match.group(3))
+        moved = [pin for pin, value in pins if pin not in OUTPUT_PINS and value.strip() == net]
+        if not moved:
+            continue
+        target = other + " " if other.startswith("\\") else other
+        rewired = PIN.sub(lambda pin: f".{pin.group(1)}({target})" if pin.group(1) == moved[0] else pin.group(0),
+                          match.group(3))
+        print(f"netlist_copy: {name} reads {other} at {moved[0]}, in place of {net}")
+        return text[:match.start(3)] + rewired + text[match.end(3):]
+    fail(f"no spare gate reads {net}")
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Copies a flat netlist for the equivalence check, without some output ports "
@@ -63,6 +89,8 @@ def main():
                         help="output port that becomes an internal wire")
     parser.add_argument("--misconnect", nargs=2, metavar=("PORT", "OTHER"),
                         help="feed the output buffer of PORT from the net of the buffer of OTHER")
+    parser.add_argument("--move-input", nargs=2, metavar=("NET", "OTHER"),
+                        help="the first spare gate that reads NET reads OTHER instead")
     args = parser.parse_args()
 
     with open(args.netlist) as source:
@@ -71,6 +99,8 @@ def main():
         text = remove_port(text, name)
     if args.misconnect:
         text = misconnect(text, *args.misconnect)
+    if args.move_input:
+        text = move_input(text, *args.move_input)
     with open(args.copy, "w") as copy:
         copy.write(text)
 
