@@ -8,7 +8,7 @@ import sys
 
 import numpy
 
-WORDS = 64
+WORDS = 80
 SPARE = re.compile(r"^spare_(\d+)_(\w+)$")
 REGISTER_SUFFIX = re.compile(r"\$_[A-Z0-9]+(_[A-Z0-9]+)*_$")
 SCAN_PINS = {"SCD", "SCE"}
@@ -205,15 +205,27 @@ CLOCK_PINS = {"CLK", "CLK_N", "GATE", "GATE_N"}
 
 
 # Words with a value mostly 0 or mostly 1 reach wide compares, such as one register address out of
-# 1,024, which plain random values almost never hit.
-BIASES = numpy.repeat([0.5, 0.04, 0.96, 0.15, 0.85, 0.5, 0.3, 0.7], WORDS // 8)
+# 1,024, which plain random values almost never hit. In the last words every bit of every bus
+# takes one value for each pattern, so that two buses compared with each other (an address
+# against a registered one, at any bit offset) are equal there.
+BIASED_WORDS = 64
+BIASES = numpy.repeat([0.5, 0.04, 0.96, 0.15, 0.85, 0.5, 0.3, 0.7], BIASED_WORDS // 8)
 BIT_WEIGHTS = numpy.uint64(1) << numpy.arange(64, dtype=numpy.uint64)
+BUS_BIT = re.compile(r"\[\d+\](/\w+)?$")
+
+
+def random_bits(seed_key, words, biases):
+    seed = int.from_bytes(hashlib.sha256(seed_key.encode()).digest()[:8], "little")
+    bits = numpy.random.default_rng(seed).random((words, 64)) < biases[:, None]
+    return (bits.astype(numpy.uint64) * BIT_WEIGHTS).sum(axis=1, dtype=numpy.uint64)
 
 
 def random_word(key):
-    seed = int.from_bytes(hashlib.sha256(key.encode()).digest()[:8], "little")
-    bits = numpy.random.default_rng(seed).random((WORDS, 64)) < BIASES[:, None]
-    return (bits.astype(numpy.uint64) * BIT_WEIGHTS).sum(axis=1, dtype=numpy.uint64)
+    aligned_words = WORDS - BIASED_WORDS
+    biased = random_bits(key, BIASED_WORDS, BIASES)
+    halves = numpy.full(aligned_words, 0.5)
+    aligned = random_bits("bus" if BUS_BIT.search(key) else key + ":aligned", aligned_words, halves)
+    return numpy.concatenate([biased, aligned])
 
 
 class Model:
@@ -560,6 +572,52 @@ class Eco:
                 owner[cell] = first
         return [self.rebuild(group) for group in groups if group["targets"]]
 
+    def cofactor(self, net, fixed, value):
+        """Revision value of a net with one net held at a value."""
+        saved = self.revision.values
+        self.revision.values = {fixed: value}
+        try:
+            return self.revision.value(net)
+        finally:
+            self.revision.values = saved
+
+    def shannon(self, key):
+        """A changed register whose next state differs from the base only where one new register is
+        1, by a term that a base net carries: the new function is the old net or the register and
+        that term. Three spare gates, where rebuilding the cone can take dozens."""
+        root = self.revision_sinks[key][0]
+        _, cone_inputs = self.cone(root)
+        news = sorted({found[1] for found in cone_inputs.values() if found[0] == "new"})
+        if len(news) != 1:
+            return None
+        register = news[0]
+        q = self.revision.netlist.resolve(self.revision.netlist.insts[register][1]["Q"])
+        low = self.cofactor(root, q, ZERO.copy())
+        high = self.cofactor(root, q, ONES.copy())
+        target = self.base_sinks[key][0]
+        if not (self.base.value(target) == low).all() or (low & ~high).any():
+            return None
+        term = high & ~low
+        blocked = self.fanout(target)
+        found = None
+        for kind, value in (("base", term), ("inverse", ~term)):
+            nets = [n for n in self.index.get(value.tobytes(), []) if n not in blocked]
+            if nets:
+                found = (kind, nets)
+                break
+        if found is None:
+            return None
+        value = low | (self.revision.value(q) & term)
+        if not (value == self.revision.value(root)).all():
+            return None
+        touched, wrong = self.substitute(target, value)
+        if key not in touched or wrong:
+            return None
+        out = "@out:" + key
+        inputs = {"@old:" + key: ("base", [target]), "@term:" + key: found, q: ("new", register)}
+        extra = [(out, "%s | (%s & %s)", ["@old:" + key, q, "@term:" + key])]
+        return (3, out, target, {key} & touched, set(), inputs, blocked, extra)
+
     def rebuild(self, group):
         """Replacements chosen greedily by cells per covered target, then the new registers' inputs."""
         existing = [k for k in group["targets"] if k in self.base_sinks]
@@ -568,7 +626,7 @@ class Eco:
             for cell in self.cone(self.revision_sinks[key][0])[0]:
                 for out in self.revision.outputs_of(cell):
                     unmatched.add(self.revision.netlist.resolve(self.revision.netlist.insts[cell][1][out]))
-        options = []
+        options = [option for option in (self.shannon(key) for key in existing) if option]
         if existing:
             candidates = self.base_fanin([self.base_sinks[k][0] for k in existing])
             values = numpy.array([self.base.value(n) for n in candidates])
@@ -584,7 +642,7 @@ class Eco:
                         blocked = self.fanout(target)
                         if any(found[0] in ("base", "inverse") and not [n for n in found[1] if n not in blocked] for found in inputs.values()):
                             continue
-                        options.append((len(cells), net, target, covered, cells, inputs, blocked))
+                        options.append((len(cells), net, target, covered, cells, inputs, blocked, []))
         chosen = []
         left = set(existing)
         while left:
@@ -598,10 +656,12 @@ class Eco:
         inputs = {}
         outputs = []
         blocked = set()
-        for size, net, target, covered, cone_cells, cone_inputs, cone_blocked in chosen:
+        extras = []
+        for size, net, target, covered, cone_cells, cone_inputs, cone_blocked, extra in chosen:
             cells |= cone_cells
             inputs.update(cone_inputs)
             blocked |= cone_blocked
+            extras += extra
             outputs.append({"net": net, "replaces": target, "targets": sorted(covered)})
         registers = []
         for inst in sorted(group["registers"]):
@@ -623,12 +683,13 @@ class Eco:
                     entry["pins"][pin] = found
             entry["clock"] = self.clock_port(inst)
             registers.append(entry)
-        for found in inputs.values():
-            if found[0] in ("base", "inverse"):
+        # The old net that a new function reads keeps its driver, so it is not blocked.
+        for name, found in inputs.items():
+            if found[0] in ("base", "inverse") and not name.startswith("@old:"):
                 found_nets = [n for n in found[1] if n not in blocked]
                 found[1][:] = found_nets[:CANDIDATES]
         return {"targets": sorted(group["targets"]), "outputs": outputs, "registers": registers,
-                "cells": sorted(cells), "inputs": inputs}
+                "cells": sorted(cells), "inputs": inputs, "extras": extras}
 
     def clock_port(self, inst):
         net = self.revision.netlist.resolve(self.revision.netlist.insts[inst][1]["CLK"])
@@ -681,6 +742,10 @@ def write_patch(eco, change, number, path):
             expression = re.sub(r"[A-Za-z_]\w*", lambda m: names[eco.revision.netlist.resolve(pins[m.group(0)])], function)
             expression = expression.replace("!", "~").replace("+", "|").replace("*", "&")
             body.append("  assign %s = %s;" % (names[eco.revision.netlist.resolve(pins[out])], expression))
+    for out, template, operands in change.get("extras", []):
+        wires[out] = "w_%d" % len(wires)
+        names[out] = wires[out]
+        body.append("  assign %s = %s;" % (names[out], template % tuple(names[o] for o in operands)))
     for position, output in enumerate(change["outputs"]):
         ports.append(("output", "out_%d" % position))
         body.append("  assign out_%d = %s;" % (position, names[output["net"]]))
