@@ -12,6 +12,7 @@ include tools/equiv.mk
 include tools/checks.mk
 include tools/views.mk
 include scripts/checks.mk
+include scripts/xor.mk
 
 .PHONY: all ci check-model check-cases unit bench-bad bench early floorplan-check floorplan-check-test route-gate \
     route-gate-b checks-b signoff clean
@@ -83,7 +84,7 @@ checks-b: respin
 
 # CONTINUOUS INTEGRATION
 ci: check-model check-cases unit bench-bad checks-test floorplan-check-test xcheck bench equiv-mutants place early floorplan-check \
-    eco route-gate checks equiv equiv-selftest respin route-gate-b
+    eco xor-test route-gate checks equiv equiv-selftest respin route-gate-b xor equiv-respin equiv-respin-selftest
 
 # FULL SIGN-OFF
 # Both revisions, each with its hand-off views and own checks ahead of its whole sign-off run.

@@ -193,3 +193,11 @@ column gives the title of the run's record in this folder.
      - -
      - -
      - Hand-off views from the closure layout
+   * - GDS layer comparison on a rebuild of the ci10 GDS and copies of it
+     - GDS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - GDS layer comparison
