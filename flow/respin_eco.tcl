@@ -410,9 +410,9 @@ foreach change $respin_changes {
     dict for {ref driver} $drivers {
         lassign $driver kind point
         set length [star_length $point $ref $sinks $position]
-        set reach [expr {[dict get $reach_factor $kind] * $net_limit}]
-        if {$length <= $reach} continue
-        set count [expr {min(2, int(ceil($length / $reach)) - 1)}]
+        set carry [expr {[dict get $reach_factor $kind] * $net_limit}]
+        if {$length <= $carry} continue
+        set count [expr {min(2, int(ceil($length / $carry)) - 1)}]
         set far [mean [lmap sink [dict get $sinks $ref] {
             expr {[lindex $sink 0] eq "gate" ? [dict get $position [lindex $sink 1]] : [lindex $sink 1]}
         }]]

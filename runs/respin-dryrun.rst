@@ -48,7 +48,17 @@ Findings
   is open work of the respin.
 - After scan shift without an ``hrst_n`` reset the phase flop can be wrong, so the first
   STATUS read could clear on the wrong edge.
-- Equivalence of the patched netlist with revision B's RTL gave no answer within 600 s
-  (``make equiv-respin``); the mapping rests on its own signature comparison over 4,096
-  biased patterns. Revision B's synthesis is proved equal to its RTL (``make equiv-synth-b``).
+- The patched netlist is not equal to revision B's RTL. ``make equiv-respin``, with revision
+  B's synthesis stages as hints, found a difference at ``ahb_hrdata[16]`` in the patched
+  netlist of a later routed respin trial, which holds the same two mapped changes. A short
+  simulation of a write of ``0x0001_0000`` to TRIM_ID with a read of TRIM_ID right behind it
+  confirmed it on both patched netlists: they return 0, while the RTL and the base layout
+  netlist return ``0x0001_0000``.
+- Change 2 hands the loads of ``u_ahb._0836_`` to a new function, but that base net also holds
+  the merge of ``ahb_hwdata[16]`` into a read of the word being written, and the new function
+  lacks it. The signature comparison missed it, because the merge needs two equal 10-bit word
+  addresses at a writable word. With the input of ``spare_290_inv`` moved from
+  ``respin_2_17`` to ``u_ahb._0836_``, which keeps the base function and adds the REFRESH term,
+  the same proof passes. The figures are in Tools, section Respin proof.
+- Revision B's synthesis is proved equal to its RTL (``make equiv-synth-b``).
 - The new nets were not routed, and no sign-off subset ran on the patched copy.

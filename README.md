@@ -79,8 +79,8 @@ Known weaknesses, not yet covered by a check:
 - The spare check accepts either side of a distance tie at a spare flop's eighth neighbour; no
   test input exercises such a tie.
 - The respin's REFRESH clear needs a second spare flop and a two-cycle path that has no bench
-  assertion yet, and the patched netlist's equivalence with revision B did not decide (run
-  record "Respin dry run").
+  assertion yet. The patched netlist of the dry run is not equal to revision B: a read right
+  behind a write to the same word loses the written bit 16 (run record "Respin dry run").
 - A make target that needs the ECO layout runs the layout flow first whenever a committed input
   is newer than its results.
 - The hand-off timing models hold early clock-to-output times within about 2 ps of the late
@@ -134,7 +134,11 @@ budgets. The Sambre-SNC integration notes, section Hand-off views, describe them
 `make respin-dryrun` maps revision B onto the spare cells of a copy of the layout
 (`RESPIN_BASE_DB`, by default `build/layout/eco.odb`) and writes `build/respin/dryrun.txt`.
 `make equiv-synth-b` proves the synthesis of revision B against its RTL, and `make equiv-respin`
-compares the patched netlist with it, which does not decide yet. None of them is part of `make ci`.
+proves the patched netlist (`EQUIV_RESPIN_NETLIST`, by default `build/respin/patched.v`) against
+the same RTL. On the patched netlist of the respin so far it finds a real difference and fails.
+`make equiv-respin-selftest` passes only if a copy of the patched netlist with one spare gate input
+moved is found different.
+None of them is part of `make ci`.
 
 The project needs the `signoff` command (the project's sign-off; only `SIGNOFF PASS` is signed
 off), OpenROAD-flow-scripts in `$FLOW_HOME`, the sky130A kit in `$PDK_ROOT`, OpenROAD, Verilator,
