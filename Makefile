@@ -14,8 +14,8 @@ include tools/views.mk
 include scripts/checks.mk
 include scripts/xor.mk
 
-.PHONY: all ci check-model check-cases unit bench-bad bench early floorplan-check floorplan-check-test route-gate \
-    route-gate-b checks-b signoff clean
+.PHONY: all ci check-model check-cases unit bench-bad bench-bad-b bench bench-b design-b-check early floorplan-check \
+    floorplan-check-test route-gate route-gate-b checks-b signoff clean
 
 all: eco respin layout-picture routed-picture
 
@@ -50,9 +50,26 @@ $(UNIT_DIR)/%.pass: tests/unit/%.f tests/unit/%.sv $(UNIT_DIR)/vectors.stamp $(w
 bench-bad:
 	$(PYTHON) tests/mutants/run_bad_copies.py --build $(abspath $(BUILD))/bad --verilator $(VERILATOR)
 
+# Revision B's testbench on copies of revision B with each changed line mutated, and with the REFRESH
+# clear check bound in.
+bench-bad-b:
+	$(PYTHON) tests/mutants/run_bad_copies.py --revision b --build $(abspath $(BUILD))/bad_b --verilator $(VERILATOR)
+
 # SIGN-OFF GROUPS
 bench:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
+
+# The same groups on revision B, whose RTL is the patched copy in the build folder. Its design
+# description must follow design.json, and the check must fail on a copy that differs.
+design-b-check:
+	$(PYTHON) scripts/design_b.py --check
+	mkdir -p $(BUILD)/design_b_test
+	sed 's/"seconds": [0-9]*/"seconds": 999/' design.json > $(BUILD)/design_b_test/design.json
+	! $(PYTHON) scripts/design_b.py --check --design $(BUILD)/design_b_test/design.json
+
+bench-b: design-b-check $(REVISION_B_DIR)/rtl.stamp
+	$(SIGNOFF) run $(CONFIG_B) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
+	    --out $(BUILD)/signoff/bench_b
 
 early: place
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --early $(LAYOUT_DIR)/placed.def --out $(BUILD)/signoff/early
@@ -83,7 +100,7 @@ checks-b: respin
 	    XCHECK_FILES="$(REVISION_B_FILES)" XCHECK_NETLIST=$(NETLIST_B)
 
 # CONTINUOUS INTEGRATION
-ci: check-model check-cases unit bench-bad checks-test floorplan-check-test xcheck bench equiv-mutants place early floorplan-check \
+ci: check-model check-cases unit bench-bad bench-bad-b checks-test floorplan-check-test xcheck bench bench-b equiv-mutants place early floorplan-check \
     eco xor-test route-gate checks equiv equiv-selftest respin route-gate-b xor equiv-respin equiv-respin-selftest
 
 # FULL SIGN-OFF

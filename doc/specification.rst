@@ -389,7 +389,7 @@ are in the interface note.
    * - 0Bh, 03h
      - Read From Cache
      - 2
-     - 8 / 8 / 8
+     - 8 / 8 / 8 (8 / 8 / 10 in revision B)
      - SCK side through port 1. A stream-start entry goes to the core.
    * - 02h, 84h
      - Program Load, Random Program Load
@@ -1269,5 +1269,49 @@ own sign-off under the same limits.
    reset, which releases on an hclk edge. It is high in the clk cycles that end on an hclk
    edge, and the read clears REFRESH only there. The read decode therefore has 20 ns to
    REFRESH, which the respin's constraints must state as two clk cycles from the AHB inputs.
+
+The two revisions differ only in the following. Everything else in this specification holds
+for both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Behaviour
+     - Base
+     - Revision B
+   * - Read From Cache dummy cycles, x1 / x4 / x8
+     - 8 / 8 / 8
+     - 8 / 8 / 10
+   * - First byte of Read From Cache in x8
+     - launched on edge A + 8
+     - launched on edge A + 10
+   * - ``STATUS[16]``
+     - reads 0
+     - REFRESH
+   * - Spare flops in use
+     - none
+     - ``refresh`` and ``hclk_phase``
+
+.. list-table:: ``STATUS[16]`` REFRESH in revision B
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Event
+     - Effect
+   * - A page becomes READY with a record count of 14 to 16
+     - Set, whatever ``ECC_THRESHOLD`` and the record's uncorrectable bit hold.
+   * - A page becomes READY with a count of 13 or less, or a prefetch is dropped
+     - No change. REFRESH stays set until it is read.
+   * - AHB read of ``STATUS`` (a transfer with HWRITE low)
+     - Returns REFRESH, then clears it on the hclk edge that ends the address phase.
+   * - Set and clear in the same clk cycle
+     - Set. The read returns the old value and the next read returns 1.
+   * - Writes, idle or busy cycles and reads of other registers
+     - No change.
+   * - ``rst_n``
+     - Cleared.
+   * - ``hrst_n``
+     - No change. ``hclk_phase`` restarts with the fabric reset.
 
 Each change is proven equivalent to the changed RTL and signed off again.

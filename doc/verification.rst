@@ -186,6 +186,107 @@ passes.
      - Bit 0 of the page-done Gray copy held at 0.
      - ``make equiv-mutant-selftest``: different at ``pulse``.
 
+Revision B
+----------
+
+Revision B, the metal-only respin (Sambre-SNC specification, section Metal-only respin), is
+verified by the same testbench built with the define ``REVISION_B``. ``design_b.json`` is
+written from ``design.json`` by ``scripts/design_b.py`` and differs from it in two places: the
+RTL files are the patched copy in ``build/revision_b``, and the bench sets the define.
+``signoff/sambre_snc_b.toml`` runs the sign-off groups on it, and ``make bench-b`` runs the
+testbench, coverage and mutant groups after it has built the copy and checked that
+``design_b.json`` follows ``design.json``. The sign-off command takes twelve runs at most, so
+revision B keeps the twelve runs of the base with their plusargs, and its cases join the runs
+whose subjects they share. Without the define the testbench runs as before.
+
+With the define, every Read From Cache in x8 expects its first byte on edge A + 10, and the
+other modes and commands keep their counts. The vectors carry the REFRESH bit that each page
+sets in revision B, computed by the model with its revision switch (bit 16 of the third word of
+each ``.ecc.hex`` file). Two runs gain cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Revision B cases
+   * - ``+test=dummy``
+     - 0Bh and 03h launch on A + 10 in x8 and on A + 8 in x1 and x4, with DQ disabled on
+       every dummy edge. Get Feature and Read ID keep 2 and 1 dummy edges in x8.
+   * - ``+test=review``
+     - R17: counts 14 and 16 set REFRESH under thresholds 20 and 31, where ECCS is 01, and
+       count 13 does not under threshold 4, where ECCS is 11. Counts 0, 6, 11, 12 and 13 leave
+       it clear, counts 14, 15 and 16 set it, and so does page_err17, whose largest
+       correctable count is 16. A page whose codewords are all uncorrectable does not set it.
+       A clean page, a read of another register, a write to ``STATUS`` and idle, busy and
+       unselected cycles at its address keep it, and one read returns and clears it.
+       ``hrst_n`` keeps it and ``rst_n`` clears it. Back-to-back ``STATUS`` reads across a
+       page that sets it return it exactly once, in four trials with the core reset and the
+       first array beat on either hclk phase. A prefetch dropped by FFh does not set it.
+
+The clear of REFRESH depends on the read decode of the address phase, which the respin's
+constraints give two clk cycles. That holds only if the flop can take the clear in no clk
+cycle but one that ends on a rising hclk edge, and if the inputs of the decode (HSEL, HREADY,
+HTRANS[1], HWRITE, HADDR[11:2]) do not change at the clk edge in between. The check in
+``tb/refresh_clear_check.sv`` tests both in every clk cycle where ``status_read`` and
+``hclk_phase`` are high, and that hclk toggles with every clk edge. It reads nets inside the
+design, which the sign-off command does not allow in the testbench because the gate-level
+runs reuse it. ``make bench-bad-b`` therefore binds it into revision B's testbench itself and
+runs all twelve runs with it.
+
+Mutants of revision B
+~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's draw of 50 mutants takes none from the lines that the patch changes.
+``make bench-bad-b`` applies each patch ``tests/mutants/revb_*.patch`` on top of revision B and
+needs the named run to fail with the named text. Together they change every line of the patch
+that carries logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Mutant
+     - Change
+     - Run that must fail
+   * - ``revb_fetch_edge_9``, ``revb_fetch_edge_11``
+     - x8 fetch at dummy count 6 or 8
+     - ``+test=dummy``
+   * - ``revb_fetch_mode_inverted``, ``revb_fetch_every_mode``
+     - the x8 fetch edge in the other modes
+     - ``+test=dummy``
+   * - ``revb_status_bit_lost``
+     - ``STATUS[16]`` reads 0
+     - ``+test=review``
+   * - ``revb_clear_on_write``, ``revb_clear_without_transfer``, ``revb_clear_other_word``
+     - the read decode without HWRITE, without the transfer, or at ``ECC_SECTORS``
+     - ``+test=review``
+   * - ``revb_set_on_drop``, ``revb_set_any_cycle``
+     - the set without the drop term, or in every cycle
+     - ``+test=review``
+   * - ``revb_count_bit1`` to ``revb_count_bit4``
+     - one bit of the count left out of the decode
+     - ``+test=review``
+   * - ``revb_phase_inverted``, ``revb_phase_stuck``, ``revb_phase_core_reset``
+     - ``hclk_phase`` reset to 1, never toggling, or on the core reset
+     - ``+test=review``
+   * - ``revb_clear_any_phase``, ``revb_clear_wins``
+     - the clear without ``hclk_phase``, or ahead of the set
+     - ``+test=review``
+   * - ``revb_refresh_fabric_reset``, ``revb_refresh_reset_lost``
+     - REFRESH on the fabric reset, or kept through ``rst_n``
+     - ``+test=review``
+
+The clear check is also run on ``revb_phase_inverted``, where it must fail with "clear enabled
+in a clk cycle that ends on a falling hclk edge" and with "AHB inputs changed at the clk edge
+before the clear".
+
+In our run (run record "Revision B bench") the sign-off groups passed on revision B with the
+base's figures: 12 of 12 runs, lines 99.87%, branches 98.38%, 29 of 30 and 20 of 20 mutants,
+with the same survivor 27. All twelve runs passed with the clear check, which saw 12,842 enabled
+clears in ``+test=review``, 2 of them in a cycle with a set, and 4,061 in the other runs. Every
+mutant above failed its run, and the check failed on the broken copy with both messages.
+
 Open points
 -----------
 
@@ -196,3 +297,12 @@ Open points
 - The cut testbench above was a one-off run and is not repeated by ``make bench-bad``.
 - The page-done proof is of RTL behaviour. Metastability is outside it, but the mutant keeps
   the one-bit change per event on which the synchronizer relies.
+- The REFRESH clear check runs only in ``make bench-bad-b``, because the sign-off testbench
+  must not reach inside the design. Revision B's gate-level runs will not carry it.
+- The check covers the testbench's AHB master, which changes its outputs 1 ns after each hclk
+  edge. The two-cycle exception also needs every master on the die's AHB to launch them from
+  hclk, which is not checked here.
+- A set meets an enabled clear in only two cycles of one run, both in the four trials of
+  ``+test=review``.
+- After scan shift without an ``hrst_n`` reset, ``hclk_phase`` can be wrong (run record "Respin
+  dry run"). No run covers that case.

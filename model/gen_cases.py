@@ -101,9 +101,14 @@ def read_case(name, seed, counts, description, erased=False, region="any", edges
     files = {
         name + ".read.hex": hex_lines(summary, beats, 4),
         name + ".page.hex": hex_lines(summary, page.words(result.host_view()), 8),
-        name + ".ecc.hex": hex_lines(summary, [result.sector_word, result.record_word, result.eccs()], 8),
+        name + ".ecc.hex": hex_lines(summary, [result.sector_word, result.record_word, status_bits(result)], 8),
     }
     return files
+
+
+def status_bits(result):
+    """ECCS in [1:0] with the default threshold, and in [16] the REFRESH bit of revision B."""
+    return result.eccs() | result.refresh("b") << 16
 
 
 def program_case(name, loaded, description):

@@ -17,6 +17,8 @@ RECORD_BYTES = 8                            # spare words 64 and 65
 HOST_COLUMNS = PAGE_BYTES + RECORD_BYTES    # columns 0..4359
 COLUMN_SPACE = 8192
 DEFAULT_THRESHOLD = 14
+REVISIONS = ("base", "b")                   # base and the metal-only respin
+REFRESH_COUNT = 14                          # revision B: STATUS[16] from this count up
 
 ECCS_CLEAN = 0b00
 ECCS_BELOW = 0b01
@@ -151,6 +153,9 @@ class PageRead:
     def eccs(self, threshold=DEFAULT_THRESHOLD):
         return eccs_of_record(self.record_word, threshold)
 
+    def refresh(self, revision):
+        return refresh_of_record(self.record_word, revision)
+
     def host_view(self):
         return host_view(self.buffer, self.sector_word, self.record_word)
 
@@ -179,6 +184,23 @@ def eccs_of_record(record_word, threshold=DEFAULT_THRESHOLD):
     if largest < threshold:
         return ECCS_BELOW
     return ECCS_AT_THRESHOLD
+
+
+def refresh_of_record(record_word, revision):
+    """REFRESH that a page sets when it becomes READY. The count alone decides, whatever the
+    threshold and the uncorrectable bit."""
+    if revision not in REVISIONS:
+        raise ValueError("unknown revision %r" % revision)
+    if revision == "base":
+        return 0
+    return 1 if record_word & 0x1F >= REFRESH_COUNT else 0
+
+
+def read_cache_dummy(mode, revision):
+    """Dummy cycles of Read From Cache (0Bh, 03h) in mode x1, x4 or x8."""
+    if revision not in REVISIONS:
+        raise ValueError("unknown revision %r" % revision)
+    return 10 if revision == "b" and mode == "x8" else 8
 
 
 def worst_eccs(values):

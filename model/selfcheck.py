@@ -387,7 +387,18 @@ def check_status():
     for values, expected in sequences:
         if page.worst_eccs(values) != expected:
             failures += 1
-    return failures, "ECCS against the threshold and the continuous-read worst rule"
+    refresh = [
+        (0x00, 0), (0x06, 0), (0x0B, 0), (0x0C, 0), (0x0D, 0), (0x0E, 1), (0x0F, 1), (0x10, 1),
+        (0x80, 0), (0x8D, 0), (0x8E, 1), (0x90, 1),
+    ]
+    for record, expected in refresh:
+        if page.refresh_of_record(record, "b") != expected or page.refresh_of_record(record, "base") != 0:
+            failures += 1
+    dummies = [("x1", 8, 8), ("x4", 8, 8), ("x8", 8, 10)]
+    for mode, base, revision_b in dummies:
+        if page.read_cache_dummy(mode, "base") != base or page.read_cache_dummy(mode, "b") != revision_b:
+            failures += 1
+    return failures, "ECCS against the threshold, the continuous-read worst rule, REFRESH and dummy cycles by revision"
 
 
 # MAIN

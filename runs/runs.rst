@@ -201,3 +201,11 @@ column gives the title of the run's record in this folder.
      - -
      - -
      - GDS layer comparison
+   * - revision B bench groups (bench_b)
+     - RTL simulation, coverage, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Revision B bench

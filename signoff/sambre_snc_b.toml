@@ -1,5 +1,5 @@
 include = ["signoff/sambre_snc.limits.toml", "signoff/sambre_snc.common.toml"]
-design = "design.json"
+design = "design_b.json"
 
 [vars]
 build = "build"

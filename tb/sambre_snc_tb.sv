@@ -64,6 +64,16 @@ module sambre_snc_tb;
 
   localparam int READ_CACHE_DUMMY = 8;
 
+  // REVISION
+  // The metal-only respin is selected by the REVISION_B define of its bench configuration.
+`ifdef REVISION_B
+  localparam bit REVISION_B = 1'b1;
+`else
+  localparam bit REVISION_B = 1'b0;
+`endif
+  localparam int READ_CACHE_DUMMY_X8_B = 10;
+  localparam int REFRESH_COUNT = 14;              // sector count that sets REFRESH in revision B
+
   // AHB REGISTERS
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CONTROL = 12'h004;
@@ -346,6 +356,11 @@ module sambre_snc_tb;
     return ecc_mem[slot*3 + 2][1:0];
   endfunction
 
+  // REFRESH that the page sets in revision B
+  function automatic bit slot_refresh(input int slot);
+    return ecc_mem[slot*3 + 2][16];
+  endfunction
+
   function automatic int next_column(input int column);
     if (column == PAGE_BYTES - 1 || column == RECORD_COLUMN + 7 || column == LAST_COLUMN) return 0;
     return column + 1;
@@ -488,6 +503,10 @@ module sambre_snc_tb;
 
   function automatic int get_feature_dummy(input int mode);
     return (mode == MODE_X8) ? 2 : 1;
+  endfunction
+
+  function automatic int read_cache_dummy(input int mode);
+    return (REVISION_B && mode == MODE_X8) ? READ_CACHE_DUMMY_X8_B : READ_CACHE_DUMMY;
   endfunction
 
   // HOST REQUESTS
@@ -661,7 +680,7 @@ module sambre_snc_tb;
     host_clear();
     request_bytes = '{opcode, address[15:8], address[7:0]};
     request_address_bytes = 3;
-    request_dummy = READ_CACHE_DUMMY;
+    request_dummy = read_cache_dummy(host_mode);
     request_out_count = count;
     request_served = served;
     host_transaction();
@@ -779,7 +798,50 @@ module sambre_snc_tb;
       fail($sformatf("AHB transfer at %03h ended with HRESP %b, HREADYOUT %b", address, ahb_hresp, ahb_hreadyout));
   endtask
 
+  // STATUS read in every address phase for count hclk cycles, each read's data kept in order.
+  logic [31:0] status_reads [$];
+
+  task automatic ahb_status_stream(input int count);
+    status_reads.delete();
+    @(posedge hclk);
+    #(1.0);
+    for (int index = 0; index <= count; index++) begin
+      ahb_hsel = (index < count);
+      ahb_htrans = (index < count) ? 2'b10 : 2'b00;
+      ahb_haddr = REG_STATUS;
+      ahb_hwrite = 1'b0;
+      ahb_hsize = 3'd2;
+      ahb_hwdata = random_word();
+      @(hclk_sample);
+      if (index > 0) status_reads.push_back(ahb_hrdata);
+      @(posedge hclk);
+      #(1.0);
+    end
+    ahb_hsel = 1'b0;
+  endtask
+
+  // Bus cycles that are not transfers, or writes, held for count hclk cycles.
+  task automatic ahb_hold(input logic hsel, input logic [1:0] htrans, input logic write, input logic [11:0] address,
+                          input int count);
+    @(posedge hclk);
+    #(1.0);
+    ahb_hsel = hsel;
+    ahb_htrans = htrans;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    ahb_hsize = 3'd2;
+    ahb_hwdata = random_word();
+    repeat (count) @(posedge hclk);
+    #(1.0);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+  endtask
+
   // Transfers run in one process, as the host's commands do.
+  int          ahb_request_kind = 0;        // 0 one transfer, 1 STATUS stream, 2 held cycles
+  int          ahb_request_count = 0;
+  logic        ahb_request_hsel = 1'b0;
+  logic [1:0]  ahb_request_htrans = 2'b00;
   bit          ahb_request_write = 1'b0;
   bit          ahb_request_follow = 1'b0;
   logic [11:0] ahb_request_address = 12'h000;
@@ -792,8 +854,14 @@ module sambre_snc_tb;
   initial begin : ahb_master
     forever begin
       wait (ahb_requests != ahb_completions);
-      ahb_transfer(ahb_request_write, ahb_request_follow, ahb_request_address, ahb_request_size, ahb_request_wdata,
-                   ahb_request_rdata);
+      if (ahb_request_kind == 1)
+        ahb_status_stream(ahb_request_count);
+      else if (ahb_request_kind == 2)
+        ahb_hold(ahb_request_hsel, ahb_request_htrans, ahb_request_write, ahb_request_address, ahb_request_count);
+      else
+        ahb_transfer(ahb_request_write, ahb_request_follow, ahb_request_address, ahb_request_size, ahb_request_wdata,
+                     ahb_request_rdata);
+      ahb_request_kind = 0;
       ahb_completions = ahb_requests;
     end
   end
@@ -808,6 +876,25 @@ module sambre_snc_tb;
     ahb_requests++;
     wait (ahb_completions == ahb_requests);
     read_data = ahb_request_rdata;
+  endtask
+
+  task automatic status_stream(input int count);
+    ahb_request_kind = 1;
+    ahb_request_count = count;
+    ahb_requests++;
+    wait (ahb_completions == ahb_requests);
+  endtask
+
+  task automatic bus_hold(input logic hsel, input logic [1:0] htrans, input logic write, input logic [11:0] address,
+                          input int count);
+    ahb_request_kind = 2;
+    ahb_request_hsel = hsel;
+    ahb_request_htrans = htrans;
+    ahb_request_write = write;
+    ahb_request_address = address;
+    ahb_request_count = count;
+    ahb_requests++;
+    wait (ahb_completions == ahb_requests);
   endtask
 
   task automatic ahb_write(input logic [11:0] address, input logic [31:0] data);
@@ -882,6 +969,7 @@ module sambre_snc_tb;
   int          array_wait = 0;
   int          array_gap = 0;               // idle cycles after each read beat
   int          array_start_delay = 2;       // cycles from a read command to its first beat
+  int          array_start_hclk = -1;       // 0 or 1: first beat offered only where hclk is at this level
   int          array_program_cycles = 300;
   int          array_erase_cycles = 200;
   int          array_write_stall = 0;       // percent of cycles with arr_wr_ready low
@@ -1009,6 +1097,8 @@ module sambre_snc_tb;
           if (array_state == ARRAY_READ) begin
             if (array_wait > 0) begin
               array_wait--;
+              next_rd_valid = 1'b0;
+            end else if (array_beat == 0 && !arr_rd_valid && array_start_hclk >= 0 && hclk != array_start_hclk[0]) begin
               next_rd_valid = 1'b0;
             end else if (arr_rd_valid && !taken) begin
               next_rd_valid = 1'b1;
@@ -1287,6 +1377,7 @@ module sambre_snc_tb;
     ecc_mem[slot*3] = {1'b0, sectors};
     ecc_mem[slot*3 + 1] = {25'h0, largest};
     ecc_mem[slot*3 + 2] = (largest == 0) ? 33'h0 : (largest < threshold) ? 33'h1 : 33'h3;
+    ecc_mem[slot*3 + 2][16] = (largest >= REFRESH_COUNT);
     page_mem[slot*HOST_WORDS + PAGE_WORDS] = {1'b0, sectors};
     page_mem[slot*HOST_WORDS + PAGE_WORDS + 1] = {25'h0, largest};
   endtask
@@ -2142,7 +2233,7 @@ module sambre_snc_tb;
     spi_command(OP_WRITE_DISABLE);
     page_read(320*64, SLOT_PAGE_ERR16, "page with corrections");
     repeat (4) @(posedge hclk);
-    ahb_expect(REG_STATUS, 32'h130, "STATUS with ECCS 11");
+    ahb_expect(REG_STATUS, REVISION_B ? 32'h1_0130 : 32'h130, "STATUS with ECCS 11");
     ahb_read(REG_LANE_CYCLES, value);
     check(value[10:0] != 0 && value[31:11] == 0, $sformatf("LANE_CYCLES %08h after a corrected page", value));
     $display("FIGURE lane_cycles %0d", value[10:0]);
@@ -2216,7 +2307,7 @@ module sambre_snc_tb;
     host_clear();
     request_bytes = '{OP_READ_CACHE, 8'h00, 8'h00};
     request_address_bytes = 3;
-    request_dummy = READ_CACHE_DUMMY;
+    request_dummy = read_cache_dummy(host_mode);
     request_out_count = PAGE_BYTES + 200;
     request_hold = 1'b1;
     host_transaction();
@@ -3041,6 +3132,129 @@ module sambre_snc_tb;
     spi_command(OP_WRITE_DISABLE);
     note("R3 and R6: a one-edge octal 06h 30 ns after enabling x8, CS# 3 ns after its edge, sets WEL");
     print_lane_cycles(1'b0);
+    if (REVISION_B) run_refresh();
+  endtask
+
+  // REVISION B: REFRESH (R17)
+  task automatic refresh_expect(input bit expected, input string label);
+    logic [31:0] value;
+    ahb_read(REG_STATUS, value);
+    if (value[16] !== expected) fail($sformatf("%s: STATUS %08h, REFRESH %0d expected", label, value, expected));
+  endtask
+
+  // page_clean with count corrected bits in codeword 2
+  task automatic build_count_page(input int slot, input int count);
+    copy_slot(slot, SLOT_PAGE_CLEAN);
+    for (int index = 0; index < count; index++) flip_stream_bit(slot, 2, 211 + 523*index);
+    set_sectors(slot, 32'(count) << 16, 14);
+  endtask
+
+  task automatic run_refresh();
+    logic [31:0] value;
+    int slots [$];
+    int row, ones;
+    string label;
+    row = 1100*64;
+    trim_cont = 1'b0;
+    set_feature(FEATURE_CONFIG, 8'h00);
+    log_clear();
+    ahb_read(REG_STATUS, value);
+    refresh_expect(1'b0, "REFRESH after a STATUS read");
+
+    // Threshold above and below the count
+    ahb_write(REG_ECC_THRESHOLD, 20);
+    page_read(row, SLOT_ECCS_14, "count 14 under threshold 20");
+    expect_status(8'h30, 8'h10, "ECCS of count 14 under threshold 20");
+    refresh_expect(1'b1, "count 14 under threshold 20");
+    refresh_expect(1'b0, "second read after count 14");
+    ahb_write(REG_ECC_THRESHOLD, 4);
+    page_read(row + 1, SLOT_ECCS_13, "count 13 under threshold 4");
+    expect_status(8'h30, 8'h30, "ECCS of count 13 under threshold 4");
+    refresh_expect(1'b0, "count 13 under threshold 4");
+    ahb_write(REG_ECC_THRESHOLD, 31);
+    page_read(row + 2, SLOT_PAGE_ERR16, "count 16 under threshold 31");
+    expect_status(8'h30, 8'h10, "ECCS of count 16 under threshold 31");
+    refresh_expect(1'b1, "count 16 under threshold 31");
+    refresh_expect(1'b0, "second read after count 16");
+    ahb_write(REG_ECC_THRESHOLD, 14);
+    note("R17: REFRESH follows the count of 14 or more under thresholds 4, 14, 20 and 31");
+
+    // Counts on both sides of 14, and uncorrectable codewords
+    build_count_page(SLOT_LANE_EVEN, 6);
+    build_count_page(SLOT_LANE_ODD, 11);
+    build_count_page(SLOT_LANE_BOTH, 12);
+    slots = '{SLOT_ECCS_15, SLOT_PAGE_ERR17, SLOT_ERASED_FLIP17, SLOT_PAGE_CLEAN, SLOT_LANE_EVEN, SLOT_LANE_ODD,
+              SLOT_LANE_BOTH, SLOT_PAGE_EDGES};
+    foreach (slots[index]) begin
+      label = $sformatf("%s, sectors %08h", slot_name(slots[index]), slot_sectors(slots[index]));
+      page_read(row + 10 + index, slots[index], label);
+      ahb_expect(REG_ECC_SECTORS, slot_sectors(slots[index]), {label, " ECC_SECTORS"});
+      refresh_expect(slot_refresh(slots[index]), label);
+      refresh_expect(1'b0, {label, ", second read"});
+    end
+    note("REFRESH set by counts 14, 15 and 16, not by 0, 6, 11, 12, 13 or by uncorrectable codewords alone");
+
+    // Sticky until a read of STATUS
+    page_read(row + 20, SLOT_PAGE_ERR16, "page that sets REFRESH");
+    page_read(row + 21, SLOT_PAGE_CLEAN, "clean page after it");
+    ahb_expect(REG_ECC_SECTORS, 32'h0, "ECC_SECTORS of the clean page");
+    ahb_write(REG_STATUS, 32'hFFFF_FFFF);
+    bus_hold(1'b1, 2'b00, 1'b0, REG_STATUS, 3);
+    bus_hold(1'b1, 2'b01, 1'b0, REG_STATUS, 3);
+    bus_hold(1'b0, 2'b10, 1'b0, REG_STATUS, 3);
+    bus_hold(1'b1, 2'b10, 1'b1, REG_STATUS, 3);
+    refresh_expect(1'b1, "REFRESH after a clean page, other reads, STATUS writes and idle cycles at STATUS");
+    refresh_expect(1'b0, "REFRESH after the read that returned it");
+    note("REFRESH stays set through later pages, writes and non-transfers, and one STATUS read clears it");
+
+    // Resets
+    page_read(row + 22, SLOT_PAGE_ERR16, "page before hrst_n");
+    fabric_reset_pulse(HRST_MIN_CYCLES);
+    sequencer_load();
+    wait_ready(20000.0);
+    refresh_expect(1'b1, "REFRESH after hrst_n");
+    refresh_expect(1'b0, "second read after hrst_n");
+    page_read(row + 23, SLOT_PAGE_ERR16, "page before rst_n");
+    core_reset_pulse(RST_MIN_CYCLES);
+    wait_ready(CLEAR_MAX_CYCLES * clk_period + 2000.0);
+    refresh_expect(1'b0, "REFRESH after rst_n");
+    note("hrst_n keeps REFRESH and rst_n clears it");
+
+    // A set in the cycle of a clear wins. The core reset and the first beat are put on either hclk
+    // phase, so that the set meets the clear in some of the four reads.
+    for (int trial = 0; trial < 4; trial++) begin
+      @(posedge hclk);
+      repeat (trial / 2) @(posedge clk);
+      core_reset_pulse(RST_MIN_CYCLES);
+      wait_ready(CLEAR_MAX_CYCLES * clk_period + 2000.0);
+      array_start_hclk = trial % 2;
+      array_place(row + 30 + trial, SLOT_PAGE_ERR16);
+      row_command(OP_PAGE_READ, row + 30 + trial);
+      status_stream(3000);
+      ones = 0;
+      foreach (status_reads[index]) ones += status_reads[index][16];
+      check(status_reads[status_reads.size() - 1][0] == 1'b0, $sformatf("trial %0d: page not ready after the STATUS reads", trial));
+      check(ones == 1, $sformatf("trial %0d: %0d of the back-to-back STATUS reads returned REFRESH, expected 1", trial, ones));
+      expect_command(0, physical_row(row + 30 + trial), $sformatf("trial %0d", trial));
+    end
+    array_start_hclk = -1;
+    note("back-to-back STATUS reads across a page that sets REFRESH return it exactly once");
+
+    // A prefetch that FFh drops before it finishes does not set REFRESH
+    set_feature(FEATURE_CONFIG, 8'h01);
+    array_place(row + 41, SLOT_PAGE_ERR16);
+    page_read(row + 40, SLOT_PAGE_CLEAN, "page before a dropped prefetch");
+    array_gap = 4;
+    spi_command(OP_RESET);
+    wait_array_idle();
+    array_gap = 0;
+    expect_command(0, physical_row(row + 41), "prefetch dropped by FFh");
+    clk_wait(READY_AFTER_LAST_BEAT + 200);
+    wait_ready(20000.0);
+    refresh_expect(1'b0, "REFRESH after a dropped prefetch of count 16");
+    ahb_expect(REG_ECC_SECTORS, 32'h0, "ECC_SECTORS after a dropped prefetch");
+    set_feature(FEATURE_CONFIG, 8'h00);
+    note("a prefetch dropped by FFh sets neither REFRESH nor ECC_SECTORS");
   endtask
 
   // MAIN

@@ -725,7 +725,7 @@ module core_page_ctrl_tb #(
   endtask
 
   function automatic int eccs_of(int page);
-    return ecc_words[page][2];
+    return ecc_words[page][2][1:0];
   endfunction
 
   // SEQUENCE
