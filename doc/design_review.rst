@@ -284,3 +284,48 @@ Bench runs are named by their plusargs (``+test=NAME``). Layout runs are recorde
      - ``+test=program``, ``core_page_ctrl_tb``, ``make bench-bad`` and
        ``make equiv-mutants`` (Sambre-SNC verification plan, sections Buffer roles and
        Mutants).
+   * - R26
+     - high
+     - After the ECO stage one host read-data net was routed 4,090 um for cells 254 um apart
+       (setup -0.525 ns, one slew pin) and one met3 wire into an SRAM pin broke the antenna
+       ratio. Both came from incremental routes through full channels.
+     - The ECO stage ends by rerouting every net over three times its pin span plus 300 um,
+       bounded in length, and every net with an antenna violation, with repair at a 15%
+       margin.
+     - Fourth whole sign-off run: no detoured net left, setup +0.195 ns, no slew or antenna
+       miss; the base ends SIGNOFF OPEN with only the die-area goal.
+   * - R27
+     - high
+     - The respin mapping dropped the merge of a written bit into a read of the same word on
+       ``ahb_hrdata[16]``: 4,096 signature patterns almost never make two 10-bit addresses
+       equal.
+     - The signatures gain words in which every bus bit takes one value. A register that
+       differs only while one new register is 1, by a term a base net carries, is rebuilt
+       as the old net or that term (three gates). The proof of the patched netlist runs in
+       CI.
+     - ``make equiv-respin``: equivalent in 25 s; its self-test with one moved input is
+       found different (run record "Respin of revision B").
+   * - R28
+     - medium
+     - Spare gates drive 50 to 93 fF at ss, and REFRESH's set condition arrives 7.9 ns into
+       the cycle 600 um from the AHB logic. The first respin trials missed setup by up to
+       1 ns and broke slew and load limits on spare and tapped base nets.
+     - Gates move to the spares that shorten wires most, with steep charges on long
+       spare-driven nets and base taps, weighted by slack from a first run; spare muxes
+       buffer long nets; REFRESH sits between the page record and the AHB logic.
+     - Respin: worst new path +1.39 ns at ss, hold +0.39 ns at ff, 12 and 24 spare cells.
+   * - R29
+     - medium
+     - The router moved about 1,500 unchanged nets' wires when it rerouted the respin's
+       nets; with every other wire fixed, three spare outputs had no access.
+     - Every wire is fixed for the respin's route except those over a spare cell in use and
+       those at a violation, which give way in a further pass.
+     - Respin: 82 nets routed, 234 wires free to give way; frozen check and layer XOR clean
+       through li1, met5 and via4 unchanged.
+   * - R30
+     - medium
+     - The two-cycle exception on the REFRESH read clear had no assertion (R22).
+     - A checker bound into the testbench asserts that a clear acts only in a clk cycle
+       ending on a rising hclk edge, with the AHB inputs held since the hclk edge before.
+     - ``make bench-bad-b``: 12 revision B runs pass with it bound in, and a copy with the
+       phase register starting at 1 fails it; 21 mutants of the patched lines caught.

@@ -209,3 +209,19 @@ column gives the title of the run's record in this folder.
      - -
      - -
      - Revision B bench
+   * - fourth whole sign-off, ECO stage with the detour step (ci10, 8 threads)
+     - whole sign-off, SIGNOFF OPEN (die-area goal only)
+     - +0.195 / 0
+     - +0.131
+     - -
+     - 0
+     - 827,476 cells
+     - Fourth whole sign-off run
+   * - respin of revision B on that layout (ci10, 8 threads)
+     - routed respin, GDS, XOR, proof
+     - +1.387 (new paths, router's extraction)
+     - +0.385
+     - -
+     - 0
+     - 12 and 24 spare cells
+     - Respin of revision B
