@@ -225,3 +225,11 @@ column gives the title of the run's record in this folder.
      - 0
      - 12 and 24 spare cells
      - Respin of revision B
+   * - whole sign-off of revision B on the respin (ci10, 8 threads)
+     - whole sign-off, SIGNOFF OPEN (die-area goal, tool row on equiv)
+     - +0.183 / 0
+     - +0.126
+     - -
+     - 0
+     - 827,476 cells
+     - Whole sign-off of revision B
