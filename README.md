@@ -32,8 +32,9 @@ for it, `make equiv-respin` proves the patched netlist equal to revision B's RTL
 run's `rtl` check passes (run record "Whole sign-off of revision B"). The base's
 layout routes with global-route overflow, and the ECO stage reroutes the nets that the overflow
 sends on detours. The RTL of the base is frozen at commit `ad360a7`. Figures come from the runs
-named in the last column, each recorded under `runs/`; the commit that last updated this table
-holds them.
+named in the last column, each recorded under `runs/`: the base's from its layout as built at
+commit `eee4ab0`, revision B's from its respin built at commit `2c26aaf` and signed off at
+`a299ee3`. Later commits change neither layout (@CI_CMP@).
 
 | Target (specification) | Limit | Base | Revision B | Run record |
 |---|---|---|---|---|
