@@ -34,7 +34,7 @@ layout routes with global-route overflow, and the ECO stage reroutes the nets th
 sends on detours. The RTL of the base is frozen at commit `ad360a7`. Figures come from the runs
 named in the last column, each recorded under `runs/`: the base's from its layout as built at
 commit `eee4ab0`, revision B's from its respin built at commit `2c26aaf` and signed off at
-`a299ee3`. Later commits change neither layout (@CI_CMP@).
+`a299ee3`. Later commits change neither layout (the CI run of a clean checkout at commit `2c26aaf` rebuilt the routed, repaired and respin DEF files identical to these).
 
 | Target (specification) | Limit | Base | Revision B | Run record |
 |---|---|---|---|---|
@@ -137,7 +137,9 @@ command's constraint, macro, supply, routing, slack and electrical checks on the
 the own layout checks, equivalence of the final netlist with the RTL and its self-test, then the
 respin of revision B, the same sign-off subset on it with the frozen layers, the layer XOR of the
 respin against the base, and the proof of the patched netlist against revision B's RTL with its
-self-test. It takes about @CI_TIME@ on 8 cores (@CI_TRIAL@).
+self-test. It takes about two hours on 8 cores: 115 minutes on a clean checkout of commit
+`2c26aaf` with an empty HOME. Later commits change documents, run records and the pending list,
+and the two sign-off subsets passed again with the final pending list.
 
 `make` alone builds both layouts and the pictures. `make signoff` builds the same, writes each
 revision's hand-off views, runs its own checks and its whole sign-off (about an hour more for both).
