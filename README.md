@@ -70,6 +70,8 @@ Open items stand in `signoff/pending`, each with its figure:
 - The die-area goal, for both revisions: the 55% outline did not route.
 - `tool:` revision B's sign-off equivalence proof leaves 12 Chien-search registers undecided
   (above). The lanes are untouched by the respin; raising patience to 16 did not decide them.
+  Synthesizing only the changed units of revision B over the base's synthesis would give the
+  proof identical lanes; that was not tried.
 - Global route ends over capacity at the present outline. The ECO stage's last step reroutes
   the nets that it sends on detours (four in the fourth run) and the wire that broke the
   antenna rule, but the overflow itself was not reduced.
