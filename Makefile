@@ -6,6 +6,11 @@ PYTHON ?= python3
 VERILATOR ?= verilator
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
+BUILD ?= build
+
+# Revision B's ECO synthesis, the netlist that its sign-off names as the synthesis
+SYNTH_B_ECO_DIR = $(BUILD)/synth_b_eco
+NETLIST_B_ECO = $(SYNTH_B_ECO_DIR)/sambre_snc.v
 
 include tools/tools.mk
 include tools/equiv.mk
@@ -14,10 +19,32 @@ include tools/views.mk
 include scripts/checks.mk
 include scripts/xor.mk
 
-.PHONY: all ci check-model check-cases unit bench-bad bench-bad-b bench bench-b design-b-check early floorplan-check \
+.PHONY: all synth-b-eco ci check-model check-cases unit bench-bad bench-bad-b bench bench-b design-b-check early floorplan-check \
     floorplan-check-test route-gate route-gate-b checks-b signoff clean
 
 all: eco respin layout-picture routed-picture
+
+# ECO SYNTHESIS OF REVISION B
+# The base synthesis with the fan-in cones of revision B's changed registers copied in from revision
+# B's full synthesis, and the gates that lose their loads swept. The unchanged logic keeps the base
+# synthesis's gates, as the respin layout does. The written netlist is compared by signature with
+# the full synthesis at every register, macro input and output port; the comparison must fail on a
+# copy with one cone input moved.
+ECO_SYNTH = PYTHONHASHSEED=0 $(PYTHON) scripts/eco_synth.py --base $(NETLIST) --revision $(NETLIST_B) \
+    --liberty $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+    --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+    --lef $(RESPIN_SRAMS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef --lef $(RESPIN_SRAMS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+
+synth-b-eco: $(NETLIST_B_ECO)
+
+$(NETLIST_B_ECO): $(NETLIST) $(NETLIST_B) scripts/eco_synth.py scripts/respin_eco.py
+	mkdir -p $(SYNTH_B_ECO_DIR)
+	$(ECO_SYNTH) --selftest --out $(SYNTH_B_ECO_DIR)/selftest.v --report $(SYNTH_B_ECO_DIR)/selftest.json \
+	    > $(SYNTH_B_ECO_DIR)/selftest.log 2>&1; test $$? -eq 1 && grep -q DIFFERS $(SYNTH_B_ECO_DIR)/selftest.log \
+	    || { cat $(SYNTH_B_ECO_DIR)/selftest.log; echo "eco synthesis: the self-test did not fail"; exit 1; }
+	$(ECO_SYNTH) --out $(SYNTH_B_ECO_DIR)/eco.v --report $(SYNTH_B_ECO_DIR)/eco.json > $(SYNTH_B_ECO_DIR)/eco.log 2>&1; \
+	    status=$$?; cat $(SYNTH_B_ECO_DIR)/eco.log; test $$status -eq 0
+	mv $(SYNTH_B_ECO_DIR)/eco.v $@
 
 # MODEL
 check-model:
@@ -88,24 +115,24 @@ route-gate: eco
 
 # REVISION B
 # The same subset on the respin layout, with the frozen base layers.
-route-gate-b: respin
+route-gate-b: respin $(NETLIST_B_ECO)
 	$(SIGNOFF) run $(CONFIG_B) -j $(SIGNOFF_CORES) --only constrained,sdc,exceptions,macros,grid,routing,slack,electrical,frozen \
 	    --out $(BUILD)/signoff/route_b
 
 # The own checks on the respin layout. Spare coverage is left out, since the respin takes spare
 # cells and their groups no longer meet the base's rules.
-checks-b: respin
+checks-b: respin $(NETLIST_B_ECO)
 	$(MAKE) -k cs-clear-check sck-insertion supply-points scan-shift xcheck xcheck-netlist \
 	    CHECKS_DEF=$(RESPIN_DIR)/respin.def CHECKS_DIR=$(abspath $(BUILD)/checks_b) \
-	    XCHECK_FILES="$(REVISION_B_FILES)" XCHECK_NETLIST=$(NETLIST_B)
+	    XCHECK_FILES="$(REVISION_B_FILES)" XCHECK_NETLIST=$(NETLIST_B_ECO)
 
 # CONTINUOUS INTEGRATION
 ci: check-model check-cases unit bench-bad bench-bad-b checks-test floorplan-check-test xcheck bench bench-b equiv-mutants place early floorplan-check \
-    eco xor-test route-gate checks equiv equiv-selftest respin route-gate-b xor equiv-respin equiv-respin-selftest
+    eco xor-test route-gate checks equiv equiv-selftest respin route-gate-b xor equiv-synth-b equiv-respin equiv-respin-selftest
 
 # FULL SIGN-OFF
 # Both revisions, each with its hand-off views and own checks ahead of its whole sign-off run.
-signoff: eco respin
+signoff: eco respin $(NETLIST_B_ECO)
 	status=0; $(MAKE) views || status=1; $(MAKE) -k checks || status=1; \
 	    $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	    $(MAKE) views-b || status=1; $(MAKE) -k checks-b || status=1; \

@@ -423,9 +423,10 @@ class Eco:
     change either replaces one base net by a new function (whose loads then follow the new net)
     or drives a new register. Functions are compared by signature."""
 
-    def __init__(self, base, revision):
+    def __init__(self, base, revision, prefer_shannon=False):
         self.base = base
         self.revision = revision
+        self.prefer_shannon = prefer_shannon
         self.base_sinks = base.sinks()
         self.revision_sinks = revision.sinks()
         missing = sorted(k for k in self.base_sinks if k not in self.revision_sinks and not k.endswith("/DIODE"))
@@ -649,7 +650,9 @@ class Eco:
             useful = [o for o in options if o[3] & left]
             if not useful:
                 raise Unreadable("no replacement found for %s" % sorted(left)[0])
-            best = min(useful, key=lambda o: (o[0] / len(o[3] & left), o[0], o[1], o[2]))
+            # With prefer_shannon, a form that keeps the old net whole goes first: a cone cut at
+            # nets matched by signature can miss a rare term of the old function.
+            best = min(useful, key=lambda o: (self.prefer_shannon and not o[7], o[0] / len(o[3] & left), o[0], o[1], o[2]))
             chosen.append(best)
             left -= best[3]
         cells = set()

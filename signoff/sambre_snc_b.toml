@@ -5,7 +5,7 @@ design = "design_b.json"
 build = "build"
 
 [files]
-synth = "$build/synth_b/sambre_snc.v"
+synth = "$build/synth_b_eco/sambre_snc.v"
 def = "$build/respin/respin.def"
 gds = "$build/respin/respin.gds"
 
