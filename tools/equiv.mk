@@ -133,11 +133,12 @@ equiv-mutant-selftest: $(MUTANT_DIR)/page_done/reference.v
 
 
 # RESPIN
-# Revision B's synthesis against its RTL, and the patched layout netlist of the respin against the
-# same RTL. Both jobs take revision B's stages as hints. The layout keeps the base's names, but the
-# base's stages start from the base RTL and do not fit the revision's reference, so their ladder
-# leaves some 20,000 points to the search. A difference deep in a run takes minutes to find, hence
-# four threads and a longer budget than the base's jobs.
+# Revision B's ECO synthesis (the base synthesis with revision B's changed cones, which its
+# sign-off names as the synthesis) against its RTL, and the patched layout netlist of the respin
+# against the same RTL. The jobs take the stages of revision B's full synthesis as hints. Both
+# netlists keep the base's names, but the base's stages start from the base RTL and do not fit the
+# revision's reference, so their ladder leaves some 20,000 points to the search. A difference deep
+# in a run takes minutes to find, hence four threads and a longer budget than the base's jobs.
 EQUIV_RESPIN_NETLIST ?= $(RESPIN_DIR)/patched.v
 EQUIV_RESPIN_THREADS ?= 4
 EQUIV_RESPIN_BUDGET ?= 900
@@ -151,12 +152,12 @@ $(EQUIV_DIR)/reference_respin.v: $(REVISION_B_DIR)/rtl.stamp $(EQUIV_TOOLS)/x_fi
 	grep -E '^(x|z|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/reference_respin_findings.txt | sort \
 	    | diff $(EQUIV_TOOLS)/x_findings.txt - || { rm -f $@; exit 1; }
 
-equiv-synth-b: $(EQUIV_DIR)/reference_respin.v $(NETLIST_B)
-	$(PYTHON) $(EQUIV_TOOLS)/netlist_copy.py $(NETLIST_B) $(EQUIV_DIR)/synth_b.v --remove-port scan_out
+equiv-synth-b: $(EQUIV_DIR)/reference_respin.v $(NETLIST_B_ECO)
+	$(PYTHON) $(EQUIV_TOOLS)/netlist_copy.py $(NETLIST_B_ECO) $(EQUIV_DIR)/synth_b.v --remove-port scan_out
 	$(call equiv_job,synth_b,equiv/reference_respin.v,equiv/synth_b.v,,,$(EQUIV_RESPIN_HINTS))
 
-equiv-respin equiv-respin-selftest: EQUIV_THREADS = $(EQUIV_RESPIN_THREADS)
-equiv-respin equiv-respin-selftest: EQUIV_BUDGET = $(EQUIV_RESPIN_BUDGET)
+equiv-synth-b equiv-respin equiv-respin-selftest: EQUIV_THREADS = $(EQUIV_RESPIN_THREADS)
+equiv-synth-b equiv-respin equiv-respin-selftest: EQUIV_BUDGET = $(EQUIV_RESPIN_BUDGET)
 
 equiv-respin: $(EQUIV_DIR)/reference_respin.v $(NETLIST_B)
 	@test -f $(EQUIV_RESPIN_NETLIST) || { echo "equiv: no patched netlist $(EQUIV_RESPIN_NETLIST), run make respin"; exit 1; }
