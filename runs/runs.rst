@@ -233,3 +233,11 @@ column gives the title of the run's record in this folder.
      - 0
      - 827,476 cells
      - Whole sign-off of revision B
+   * - whole sign-off of revision B against its ECO synthesis (ci10, 8 threads)
+     - whole sign-off, SIGNOFF OPEN (die-area goal only)
+     - +0.183 / 0
+     - +0.126
+     - -
+     - 0
+     - 827,476 cells
+     - Whole sign-off of revision B against its ECO synthesis

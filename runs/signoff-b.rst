@@ -76,3 +76,6 @@ and 1.00 ns at ss, tt and ff, the host output path from the SCK pin +2.22 ns at 
 clear met at ss and ff (gated flops +0.328 ns at ss), scan shift on 16 of 16 chains, the supply
 points equal to the strap ends, and the four-state reset simulation on revision B's RTL and
 synthesis netlist. Spare coverage was not run, since the respin takes spare cells.
+
+A later run names revision B's ECO synthesis as ``files.synth`` and closes the equivalence row
+(run record "Whole sign-off of revision B against its ECO synthesis").

@@ -25,6 +25,6 @@ sambre_snc_b,multicycles,3
 sambre_snc_b,period_ns,10
 sambre_snc_b,power_mw,114.843
 sambre_snc_b,setup_slack_ns,0.182942
-sambre_snc_b,synth_cells,73518
+sambre_snc_b,synth_cells,73710
 sambre_snc_b,timed_endpoints,41461
 sambre_snc_b,wire_length_um,5.75105e+06
