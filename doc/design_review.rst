@@ -4,9 +4,9 @@ Sambre-SNC design review
 The plan was reviewed against the customer's requirements before design work, by
 working concrete cases through it: ordinary operation, limits, errors and mode changes,
 and the budgets. Findings R1 to R12 come from that review, R13 to R17 from a second
-review of the specification's own hazards, and R18 to R25 from the closure of the base
-layout. Each fix is part of the Sambre-SNC
-specification or of its interface note.
+review of the specification's own hazards, R18 to R26 from the closure of the base layout,
+and R27 to R31 from the metal-only respin. Each fix is part of the Sambre-SNC specification,
+of its interface note or of the flow.
 
 Bench runs are named by their plusargs (``+test=NAME``). Layout runs are recorded in
 ``runs/``. A run marked planned has no recorded result yet, and a result names the record it comes from.
@@ -329,3 +329,14 @@ Bench runs are named by their plusargs (``+test=NAME``). Layout runs are recorde
        ending on a rising hclk edge, with the AHB inputs held since the hclk edge before.
      - ``make bench-bad-b``: 12 revision B runs pass with it bound in, and a copy with the
        phase register starting at 1 fails it; 21 mutants of the patched lines caught.
+   * - R31
+     - high
+     - Revision B's sign-off equivalence proof left 12 Chien-search registers undecided: the
+       respin keeps the base synthesis's lanes, and revision B's full synthesis restructured
+       their multipliers.
+     - Revision B's sign-off names its ECO synthesis: the base synthesis with the changed
+       registers' cones copied from the full synthesis, the old net kept whole where a new
+       register only adds a term. It is proved equal to revision B's RTL in CI.
+     - ``make equiv-synth-b``: equivalent in 25 s; the sign-off's ``equiv`` proves all 9,167
+       registers, and revision B ends SIGNOFF OPEN with only the die-area goal (run record
+       "Whole sign-off of revision B against its ECO synthesis").
