@@ -143,9 +143,11 @@ command's constraint, macro, supply, routing, slack and electrical checks on the
 the own layout checks, equivalence of the final netlist with the RTL and its self-test, then the
 respin of revision B, the same sign-off subset on it with the frozen layers, the layer XOR of the
 respin against the base, revision B's ECO synthesis with its self-test and its proof against
-revision B's RTL, and the proof of the patched netlist against the same RTL with its self-test. It takes about two hours on 8 cores: 115 minutes on a clean checkout of commit
-`2c26aaf` with an empty HOME. Later commits change documents, run records and the pending list,
-and the two sign-off subsets passed again with the final pending list.
+revision B's RTL, and the proof of the patched netlist against the same RTL with its self-test. It takes about two hours on 8 cores: 128 minutes on a clean checkout of commit
+`256238f` with an empty HOME, with a whole sign-off run sharing the machine for its first 20
+minutes (115 minutes at commit `2c26aaf` alone). Its routed, repaired and respin DEF files and
+the ECO synthesis netlist were identical to those the figures come from. Later commits change
+documents, run records and the pending list.
 
 `make` alone builds both layouts and the pictures. `make signoff` builds the same, writes each
 revision's hand-off views, runs its own checks and its whole sign-off (about an hour more for both).
