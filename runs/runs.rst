@@ -241,3 +241,11 @@ column gives the title of the run's record in this folder.
      - 0
      - 827,476 cells
      - Whole sign-off of revision B against its ECO synthesis
+   * - make signoff on the clean checkout ci13 (8 threads)
+     - both whole sign-offs and own checks, SIGNOFF OPEN (die-area goal only) for each
+     - +0.195 and +0.183 / 0
+     - +0.131 and +0.126
+     - -
+     - 0
+     - 827,476 cells
+     - Both sign-offs from make signoff on a clean checkout

@@ -26,7 +26,9 @@ Release 1.0 holds two revisions of the block, both built from this repository by
 
 Neither is signed off. Both whole sign-off runs end SIGNOFF OPEN with only the die-area goal
 open: the base's (run record "Fourth whole sign-off run") and revision B's (run record "Whole
-sign-off of revision B against its ECO synthesis"). Revision B's sign-off proves the respin
+sign-off of revision B against its ECO synthesis"). `make signoff` on a clean checkout of
+commit `6a1bb34` ran both again with every own check and ended the same, with equal figures
+(run record "Both sign-offs from make signoff on a clean checkout"). Revision B's sign-off proves the respin
 against its ECO synthesis (`make synth-b-eco`): the base synthesis with the fan-in cones of
 revision B's changed registers copied in from revision B's full synthesis, proved equal to
 revision B's RTL by `make equiv-synth-b`. The base's layout routes with global-route overflow,
