@@ -68,7 +68,7 @@ and sets, and 525 of 525 macro inputs proved equal to the ECO synthesis. ``rtl``
 9,167 registers' next states and every output, clock, reset and macro input equal to revision
 B's RTL; the other 14 (Chien-search ``stage_roots`` registers) had no difference in 64 random
 runs of 20,000 cycles. The base's fourth whole run gives the same note for 14 of its 9,165
-registers. ``lock`` is not applicable in this checkout, which has no lock folder beside it.
+registers. ``lock`` had nothing to compare in this checkout.
 
 Every other figure equals the earlier run's, the layout being the same:
 

@@ -29,5 +29,5 @@ The open item of each run is the die-area goal (4,402,410 um2 against 3,868,854)
 and +0.183 ns at ss in func, hold +0.131 and +0.126 ns at ff, shift +0.710 and +0.698 ns, IR
 drop 0.30%, no router or DRC violation: the figures of run records "Fourth whole sign-off run"
 and "Whole sign-off of revision B against its ECO synthesis", which ``record`` confirmed. Every
-own check of ``make -k checks`` and ``make -k checks-b`` passed. ``lock`` is not applicable in
-this checkout, which has no lock folder beside it.
+own check of ``make -k checks`` and ``make -k checks-b`` passed. ``lock`` had nothing to compare
+in this checkout.
