@@ -3,35 +3,8 @@
 # the array and AHB ports count from the registers' mean clock arrival, so their delays are moved
 # by that arrival. The host budgets count from the SCK pin.
 set corner $::env(SNC_CORNER)
-read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
-read_liberty $::env(SNC_MODEL)
-set library [get_name [lindex [get_libs sambre_snc_*] 0]]
-
-# WRAPPER
-set widths {}
-set directions {}
-foreach pin [get_lib_pins $library/sambre_snc/*] {
-    set name [get_name $pin]
-    if {[regexp {^(\w+)\[(\d+)\]$} $name -> base bit]} {
-        if {![dict exists $widths $base] || $bit + 1 > [dict get $widths $base]} { dict set widths $base [expr {$bit + 1}] }
-        dict set directions $base [get_property $pin direction]
-    } elseif {![dict exists $widths $name]} {
-        dict set widths $name 0
-        dict set directions $name [get_property $pin direction]
-    }
-}
-set wrapper [file rootname $::env(SNC_REPORT)].v
-set stream [open $wrapper w]
-puts $stream "module view_top ([join [dict keys $widths] {, }]);"
-dict for {name width} $widths {
-    set range [expr {$width ? "\[[expr {$width - 1}]:0\] " : ""}]
-    puts $stream "  [expr {[dict get $directions $name] eq "output" ? "output" : "input"}] $range$name;"
-}
-puts $stream "  sambre_snc block ([join [lmap name [dict keys $widths] { format ".%s(%s)" $name $name }] {, }]);"
-puts $stream "endmodule"
-close $stream
-read_verilog $wrapper
-link_design view_top
+source [file join [file dirname [info script]] model_wrapper.tcl]
+model_wrapper $corner $::env(SNC_MODEL) [file rootname $::env(SNC_REPORT)].v
 
 # CLOCKS AND PORTS
 set arrival [dict create]
