@@ -3,6 +3,7 @@
 #   views-b          the same for revision B, from the respin database
 #   views-check      the LEF against the layout it was written from
 #   views-budgets    each model against the port budgets, in sta (reported, not judged)
+#   views-compare-selftest  the port comparison on the models as written, which must fail (-b: revision B's)
 # VARIABLES
 #   VIEWS_DB         routed database (build/layout/eco.odb)
 #   VIEWS_NAME       folder under build/views_out (sambre_snc)
@@ -19,11 +20,12 @@ VIEWS_SPEF ?=
 VIEWS_THREADS ?= 4
 VIEWS_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEWS_LAYPNR ?= /usr/local/bin/laypnr
+VIEWS_STA ?= sta
 VIEWS_WORK := $(VIEWS_OUT)/work
 VIEWS_MACRO_LIBS = $(wildcard $(abspath $(BUILD))/views/*_TT_1p8V_25C.lib)
 VIEWS_LIBERTY := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/sambre_snc_$(corner).lib)
 
-.PHONY: views views-b views-check views-budgets
+.PHONY: views views-b views-check views-budgets views-compare-selftest views-compare-selftest-b
 
 views: $(VIEWS_OUT)/sambre_snc.lef $(VIEWS_LIBERTY)
 
@@ -48,20 +50,65 @@ $(VIEWS_WORK)/constraints.sdc: $(VIEWS_PROJECT)/constraints/sambre_snc.sdc
 	sed -e '/^[[:space:]]*set_driving_cell\b/d' $< > $@
 	! grep -n 'set_driving_cell' $@
 
-$(VIEWS_OUT)/sambre_snc_%.lib: $(VIEWS_DB) $(VIEWS_WORK)/constraints.sdc $(VIEWS_PROJECT)/flow/timing_model.tcl
+.PRECIOUS: $(VIEWS_WORK)/written_%.lib $(VIEWS_WORK)/block_ports_%.txt $(VIEWS_WORK)/written_ports_%.txt
+
+# The writer's model: written in a session of its own, without the block's derates.
+$(VIEWS_WORK)/written_%.lib: $(VIEWS_DB) $(VIEWS_WORK)/constraints.sdc $(VIEWS_PROJECT)/flow/timing_model.tcl
 	@test -n "$(VIEWS_MACRO_LIBS)" || { echo "views: no SRAM Liberty copies in $(abspath $(BUILD))/views; run the layout first"; exit 1; }
 	env -u SIGNOFF_MODE EDA_NO_STAMP=1 TMPDIR=/tmp SNC_DB=$(abspath $(VIEWS_DB)) SNC_CORNER=$* \
 	    SNC_MACRO_LIBS="$(VIEWS_MACRO_LIBS)" SNC_SDC=$(VIEWS_WORK)/constraints.sdc \
 	    SNC_SPEF=$(if $(VIEWS_SPEF),$(abspath $(subst %,$*,$(VIEWS_SPEF)))) SNC_SPEF_OUT=$(VIEWS_WORK)/$*.spef SNC_ARRIVALS=$(VIEWS_WORK)/clock_arrival_$*.txt \
-	    SNC_LIBRARY=sambre_snc_$* SNC_MODEL=$(VIEWS_WORK)/sambre_snc_$*.lib \
+	    SNC_LIBRARY=sambre_snc_$* SNC_MODEL=$(VIEWS_WORK)/written_$*.tmp \
 	    $(VIEWS_LAYPNR) -threads $(VIEWS_THREADS) -exit $(VIEWS_PROJECT)/flow/timing_model.tcl > $(VIEWS_WORK)/timing_model_$*.log 2>&1 \
 	    || { tail -5 $(VIEWS_WORK)/timing_model_$*.log; exit 1; }
-	grep -q 'cell ("sambre_snc")' $(VIEWS_WORK)/sambre_snc_$*.lib
+	grep -q 'cell ("sambre_snc")' $(VIEWS_WORK)/written_$*.tmp
+	mv $(VIEWS_WORK)/written_$*.tmp $@
+
+# The block's port table: the database with the same parasitics and its derates, in the port
+# context that the model is timed in.
+VIEWS_PORT_SCRIPTS := $(VIEWS_PROJECT)/scripts/port_context.tcl $(VIEWS_PROJECT)/scripts/model_wrapper.tcl $(VIEWS_PROJECT)/scripts/model_ports.tcl
+
+$(VIEWS_WORK)/block_ports_%.txt: $(VIEWS_WORK)/written_%.lib $(VIEWS_PROJECT)/flow/port_timing.tcl $(VIEWS_PORT_SCRIPTS) $(VIEWS_PROJECT)/constraints/sambre_snc.sdc
+	env -u SIGNOFF_MODE EDA_NO_STAMP=1 TMPDIR=/tmp SNC_DB=$(abspath $(VIEWS_DB)) SNC_CORNER=$* \
+	    SNC_MACRO_LIBS="$(VIEWS_MACRO_LIBS)" SNC_SPEF=$(if $(VIEWS_SPEF),$(abspath $(subst %,$*,$(VIEWS_SPEF))),$(VIEWS_WORK)/$*.spef) \
+	    SNC_CONSTRAINTS=$(VIEWS_PROJECT)/constraints/sambre_snc.sdc SNC_PORT_CONTEXT=$(VIEWS_PROJECT)/scripts/port_context.tcl \
+	    SNC_ARRIVALS=$(VIEWS_WORK)/clock_arrival_$*.txt SNC_PORTS_OUT=$(VIEWS_WORK)/block_ports_$*.tmp \
+	    $(VIEWS_LAYPNR) -threads $(VIEWS_THREADS) -exit $(VIEWS_PROJECT)/flow/port_timing.tcl > $(VIEWS_WORK)/block_ports_$*.log 2>&1 \
+	    || { tail -5 $(VIEWS_WORK)/block_ports_$*.log; exit 1; }
+	mv $(VIEWS_WORK)/block_ports_$*.tmp $@
+
+# A model's port table, in sta.
+$(VIEWS_WORK)/written_ports_%.txt: $(VIEWS_WORK)/written_%.lib $(VIEWS_PORT_SCRIPTS)
+	SNC_CORNER=$* SNC_MODEL=$< SNC_ARRIVALS=$(VIEWS_WORK)/clock_arrival_$*.txt SNC_PORTS_OUT=$(VIEWS_WORK)/written_ports_$*.tmp \
+	    $(VIEWS_STA) -no_init -exit $(VIEWS_PROJECT)/scripts/model_ports.tcl > $(VIEWS_WORK)/written_ports_$*.log 2>&1 \
+	    || { tail -5 $(VIEWS_WORK)/written_ports_$*.log; exit 1; }
+	! grep -E '^Error' $(VIEWS_WORK)/written_ports_$*.log
+	mv $(VIEWS_WORK)/written_ports_$*.tmp $@
+
+# The hand-off model: the written one with its port arcs moved to the block's port timing, then
+# timed again and compared with the block, port by port.
+$(VIEWS_OUT)/sambre_snc_%.lib: $(VIEWS_WORK)/written_%.lib $(VIEWS_WORK)/block_ports_%.txt $(VIEWS_WORK)/written_ports_%.txt \
+        $(VIEWS_PROJECT)/scripts/model_early_late.py $(VIEWS_PORT_SCRIPTS)
+	python3 $(VIEWS_PROJECT)/scripts/model_early_late.py adjust $< $(VIEWS_WORK)/block_ports_$*.txt \
+	    $(VIEWS_WORK)/written_ports_$*.txt $(VIEWS_WORK)/sambre_snc_$*.lib
+	SNC_CORNER=$* SNC_MODEL=$(VIEWS_WORK)/sambre_snc_$*.lib SNC_ARRIVALS=$(VIEWS_WORK)/clock_arrival_$*.txt \
+	    SNC_PORTS_OUT=$(VIEWS_WORK)/model_ports_$*.txt \
+	    $(VIEWS_STA) -no_init -exit $(VIEWS_PROJECT)/scripts/model_ports.tcl > $(VIEWS_WORK)/model_ports_$*.log 2>&1 \
+	    || { tail -5 $(VIEWS_WORK)/model_ports_$*.log; exit 1; }
+	! grep -E '^Error' $(VIEWS_WORK)/model_ports_$*.log
+	python3 $(VIEWS_PROJECT)/scripts/model_early_late.py compare $(VIEWS_WORK)/block_ports_$*.txt \
+	    $(VIEWS_WORK)/model_ports_$*.txt --report $(VIEWS_WORK)/model_against_block_$*.txt
 	mv $(VIEWS_WORK)/sambre_snc_$*.lib $@
+
+# The same comparison on the model as written, which must fail: its hold reads better than the block's.
+views-compare-selftest: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/written_ports_$(corner).txt $(VIEWS_WORK)/block_ports_$(corner).txt)
+	$(foreach corner,$(VIEWS_CORNERS),! python3 $(VIEWS_PROJECT)/scripts/model_early_late.py compare \
+	    $(VIEWS_WORK)/block_ports_$(corner).txt $(VIEWS_WORK)/written_ports_$(corner).txt \
+	    --report $(VIEWS_WORK)/written_against_block_$(corner).txt > /dev/null && \
+	    grep -H '^FAIL' $(VIEWS_WORK)/written_against_block_$(corner).txt &&) true
 
 # BUDGETS
 # Each model in a wrapper with the sign-off port budgets, reported and not judged.
-VIEWS_STA ?= sta
 
 views-budgets: $(foreach corner,$(VIEWS_CORNERS),views-budgets-$(corner))
 
@@ -75,3 +122,6 @@ views-budgets-%: $(VIEWS_OUT)/sambre_snc_%.lib
 # REVISION B
 views-b: respin
 	$(MAKE) views VIEWS_DB=$(RESPIN_DIR)/respin.odb VIEWS_NAME=sambre_snc_b
+
+views-compare-selftest-b: respin
+	$(MAKE) views-compare-selftest VIEWS_DB=$(RESPIN_DIR)/respin.odb VIEWS_NAME=sambre_snc_b
