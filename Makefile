@@ -108,15 +108,16 @@ floorplan-check-test:
 	$(PYTHON) tests/check_floorplan/run_test.py
 
 # Constraints, macros, supplies, routing, slack and electrical rules of the repaired layout that
-# sign-off reads. Misses that signoff/pending lists do not fail it.
-route-gate: eco
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only constrained,sdc,exceptions,macros,grid,routing,slack,electrical \
+# sign-off reads, and the committed hand-off views against a fresh build. Misses that
+# signoff/pending lists do not fail it.
+route-gate: eco views
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only constrained,sdc,exceptions,macros,grid,routing,slack,electrical,rebuilt \
 	    --out $(BUILD)/signoff/route
 
 # REVISION B
-# The same subset on the respin layout, with the frozen base layers.
-route-gate-b: respin $(NETLIST_B_ECO)
-	$(SIGNOFF) run $(CONFIG_B) -j $(SIGNOFF_CORES) --only constrained,sdc,exceptions,macros,grid,routing,slack,electrical,frozen \
+# The same subset on the respin layout, with the frozen base layers and its own views.
+route-gate-b: respin $(NETLIST_B_ECO) views-b
+	$(SIGNOFF) run $(CONFIG_B) -j $(SIGNOFF_CORES) --only constrained,sdc,exceptions,macros,grid,routing,slack,electrical,frozen,rebuilt \
 	    --out $(BUILD)/signoff/route_b
 
 # The own checks on the respin layout. Spare coverage is left out, since the respin takes spare
@@ -128,7 +129,7 @@ checks-b: respin $(NETLIST_B_ECO)
 
 # CONTINUOUS INTEGRATION
 ci: check-model check-cases unit bench-bad bench-bad-b checks-test floorplan-check-test xcheck bench bench-b equiv-mutants place early floorplan-check \
-    eco xor-test route-gate checks equiv equiv-selftest respin route-gate-b xor equiv-synth-b equiv-respin equiv-respin-selftest
+    eco xor-test route-gate checks equiv equiv-selftest respin route-gate-b views-compare-selftest views-compare-selftest-b xor equiv-synth-b equiv-respin equiv-respin-selftest
 
 # FULL SIGN-OFF
 # Both revisions, each with its hand-off views and own checks ahead of its whole sign-off run.
