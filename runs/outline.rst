@@ -223,3 +223,62 @@ these three attempts, and the layout stays on the present outline of 2,570 x 1,7
 (4,402,410 um2), where the starting utilization is 40.1%. Not tried: rotated macros (their
 pins lie on met4 along the long edges), a fourth routing layer over the macros (met5 carries
 the grid), and any outline between the two.
+
+Why no further round
+--------------------
+
+After release 1.0 three changes on the design side were weighed against the 55% outline, each
+removing nets that cross the macro rows. Their budget, against the worst vertical cut of the
+three-row runs above and against the census of run record "Routing margin at the present
+outline":
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 32
+
+   * - item
+     - figure
+     - source
+   * - nets across the worst vertical cut (x = 700 to 1,600 um), three-row runs at 55%
+     - 1,745
+     - Three rows with re-derived bands, above
+   * - horizontal tracks across that cut (met1 to met4 in the bands and channels)
+     - about 1,010
+     - the same
+   * - the encoder's 224-bit parity sent at the array's width of 16 bits
+     - at most 208 fewer
+     - 224 - 16
+   * - the host's byte of port-1 read data selected beside each buffer (8 of 32 bits, three
+       buffers)
+     - at most 72 fewer
+     - 3 x (32 - 8)
+   * - the table's 64 gated clocks grouped into fewer gates
+     - at most 110 fewer
+     - an estimate from the 64 clock nets, not recomputed from a layout
+   * - nets left across that cut
+     - at least 1,355, 34% over the tracks
+     - 1,745 - 208 - 72 - 110, against 1,010
+
+The cut argument alone rules the round out: with every one of the three changes the worst cut
+still carries a third more nets than it has tracks.
+
+The same changes against the census at the present outline (23,389 tracks over): the south
+band, where the parity bus runs, holds about 4,000 (the parity bus's own share 1,394), the
+table's gated clocks about 1,000, and buffer 2's port-1 read data about 400, together about
+5,400 tracks (23%). Buffer 0's port-1 read data crosses the gaps between the macro columns,
+whose census (about 1,200 and 950) does not separate it from buffer 2's port logic and the
+page-controller cells there. Taking 23% off the best 55% run (34,694, E10) leaves about 26,700
+tracks. That is above 26,336 (int2), the highest overflow in the run table on a layout that then
+routed clean, but below the 28,420 that the routing-margin pending row quotes for the present
+outline, a figure that no run record holds; counting both gaps whole as well (7,550 tracks, 32%)
+would leave about 23,600. So the overflow figures do not rule the round out, and a proportional
+cut of overflow is only an estimate; the vertical-cut budget above does.
+
+The cause is the macros' share of the core: at 55% starting utilization the nine SRAMs
+(2,279,368 um2) take 59.6% of the 3,824,200 um2 core (64.5% with their halos), against 52.4%
+at the present outline, and they block met1 to met4, so every horizontal wire between the west
+and east halves runs in the bands and channels between the macro rows.
+
+This section was written from the figures of the runs above and of run record "Routing margin
+at the present outline"; no new layout was run for it.
+
