@@ -11,4 +11,5 @@ set hidden {}
 foreach layer {li1 met1 met2 met3 met4 met5} {
     if {!$wires || $layer in {li1 met5}} { lappend hidden -display_option [list Layers/$layer false] }
 }
-save_image -width 1400 {*}$hidden -display_option {Misc/Instances/names false} $::env(SNC_IMAGE)
+set width [expr {[info exists ::env(SNC_WIDTH)] ? $::env(SNC_WIDTH) : 1400}]
+save_image -width $width {*}$hidden -display_option {Misc/Instances/names false} $::env(SNC_IMAGE)

@@ -46,6 +46,9 @@ foreach {group clock reference budget inputs outputs} $groups {
     set_output_delay -clock $clock -min [expr {-$shift}] [get_ports $outputs]
 }
 
+# A revision's constraints for its parent, where it has them.
+if {[info exists ::env(SNC_PARENT_SDC)] && $::env(SNC_PARENT_SDC) ne ""} { source $::env(SNC_PARENT_SDC) }
+
 # REPORT
 proc worst {delay ports direction} {
     set paths [find_timing_paths -path_delay $delay {*}[expr {$direction eq "input" ? [list -from [get_ports $ports]] : [list -to [get_ports $ports]]}] \
