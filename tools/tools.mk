@@ -6,7 +6,7 @@
 #   final            through the GDS, with final.def and final.gds
 #   eco              electrical and timing repair on the routed database, with eco.def and eco.gds
 #   layout-picture   PNG of the placed design
-#   routed-picture   PNG of the repaired routed design with its signal wires
+#   routed-picture   PNG of the repaired routed design with its signal wires, 700 pixels wide (doc/images/routed.png)
 #   congestion-picture  PNG of cell density and global-routing overflow, with overflow by zone
 #   respin           revision B mapped onto the spare cells of the repaired layout and its changed nets routed,
 #                    with respin.def, respin.gds and the report respin.txt in build/respin
@@ -154,7 +154,7 @@ $(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/placed.def $(PROJECT)/flow/picture.tcl
 routed-picture: $(LAYOUT_DIR)/routed.png
 
 $(LAYOUT_DIR)/routed.png: $(LAYOUT_DIR)/eco.def $(PROJECT)/flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen SNC_DEF=$< SNC_IMAGE=$@ SNC_BUILD=$(abspath $(BUILD)) SNC_WIRES=1 \
+	QT_QPA_PLATFORM=offscreen SNC_DEF=$< SNC_IMAGE=$@ SNC_BUILD=$(abspath $(BUILD)) SNC_WIRES=1 SNC_WIDTH=700 \
 	    PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
 	    $(OPENROAD) -no_init -exit $(PROJECT)/flow/picture.tcl > $(LAYOUT_DIR)/routed_picture.log 2>&1
 

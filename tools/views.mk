@@ -2,13 +2,15 @@
 #   views            block LEF and a Liberty model at each sign-off corner, from one routed database
 #   views-b          the same for revision B, from the respin database
 #   views-check      the LEF against the layout it was written from
-#   views-budgets    each model against the port budgets, in sta (reported, not judged)
+#   views-budgets    each model against the port budgets, in sta (reported, not judged; -b: revision B's,
+#                    with its constraints for the parent)
 #   views-compare-selftest  the port comparison on the models as written, which must fail (-b: revision B's)
 # VARIABLES
 #   VIEWS_DB         routed database (build/layout/eco.odb)
 #   VIEWS_NAME       folder under build/views_out (sambre_snc)
 #   VIEWS_SPEF       parasitics to read, % standing for the corner (else extracted with the kit's rules)
 #   VIEWS_THREADS    threads of each session (4)
+#   VIEWS_PARENT_SDC constraints that a parent adds for the model, read by views-budgets
 
 BUILD ?= build
 VIEWS_TOOLS := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
@@ -25,7 +27,7 @@ VIEWS_WORK := $(VIEWS_OUT)/work
 VIEWS_MACRO_LIBS = $(wildcard $(abspath $(BUILD))/views/*_TT_1p8V_25C.lib)
 VIEWS_LIBERTY := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/sambre_snc_$(corner).lib)
 
-.PHONY: views views-b views-check views-budgets views-compare-selftest views-compare-selftest-b
+.PHONY: views views-b views-check views-budgets views-budgets-b views-compare-selftest views-compare-selftest-b
 
 views: $(VIEWS_OUT)/sambre_snc.lef $(VIEWS_LIBERTY)
 
@@ -114,6 +116,7 @@ views-budgets: $(foreach corner,$(VIEWS_CORNERS),views-budgets-$(corner))
 
 views-budgets-%: $(VIEWS_OUT)/sambre_snc_%.lib
 	SNC_CORNER=$* SNC_MODEL=$< SNC_ARRIVALS=$(VIEWS_WORK)/clock_arrival_$*.txt SNC_REPORT=$(VIEWS_WORK)/budgets_$*.txt \
+	    SNC_PARENT_SDC=$(if $(VIEWS_PARENT_SDC),$(abspath $(VIEWS_PARENT_SDC))) \
 	    $(VIEWS_STA) -no_init -exit $(VIEWS_PROJECT)/scripts/view_budgets.tcl > $(VIEWS_WORK)/budgets_$*.log 2>&1 \
 	    || { tail -5 $(VIEWS_WORK)/budgets_$*.log; exit 1; }
 	! grep -E '^(Error|Warning)' $(VIEWS_WORK)/budgets_$*.log
@@ -122,6 +125,9 @@ views-budgets-%: $(VIEWS_OUT)/sambre_snc_%.lib
 # REVISION B
 views-b: respin
 	$(MAKE) views VIEWS_DB=$(RESPIN_DIR)/respin.odb VIEWS_NAME=sambre_snc_b
+
+views-budgets-b: respin
+	$(MAKE) views-budgets VIEWS_DB=$(RESPIN_DIR)/respin.odb VIEWS_NAME=sambre_snc_b VIEWS_PARENT_SDC=constraints/sambre_snc_b_parent.sdc
 
 views-compare-selftest-b: respin
 	$(MAKE) views-compare-selftest VIEWS_DB=$(RESPIN_DIR)/respin.odb VIEWS_NAME=sambre_snc_b
