@@ -19,7 +19,7 @@ include tools/views.mk
 include scripts/checks.mk
 include scripts/xor.mk
 
-.PHONY: all synth-b-eco ci check-model check-cases unit bench-bad bench-bad-b bench bench-b design-b-check early floorplan-check \
+.PHONY: all synth-b-eco ci check-model check-cases unit bench-bad bench-bad-b refresh-check-test bench bench-b design-b-check early floorplan-check \
     floorplan-check-test route-gate route-gate-b checks-b signoff clean
 
 all: eco respin layout-picture routed-picture
@@ -82,6 +82,11 @@ bench-bad:
 bench-bad-b:
 	$(PYTHON) tests/mutants/run_bad_copies.py --revision b --build $(abspath $(BUILD))/bad_b --verilator $(VERILATOR)
 
+# The REFRESH clear bus check that revision B's bench binds in, on its unit bench: one good case
+# and two bad ones, which must fail.
+refresh-check-test:
+	VERILATOR=$(VERILATOR) sh tests/refresh_check/run_test.sh $(abspath $(BUILD))/refresh_check
+
 # SIGN-OFF GROUPS
 bench:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
@@ -128,7 +133,7 @@ checks-b: respin $(NETLIST_B_ECO)
 	    XCHECK_FILES="$(REVISION_B_FILES)" XCHECK_NETLIST=$(NETLIST_B_ECO)
 
 # CONTINUOUS INTEGRATION
-ci: check-model check-cases unit bench-bad bench-bad-b checks-test floorplan-check-test xcheck bench bench-b equiv-mutants place early floorplan-check \
+ci: check-model check-cases unit bench-bad bench-bad-b refresh-check-test checks-test floorplan-check-test xcheck bench bench-b equiv-mutants place early floorplan-check \
     eco xor-test route-gate checks equiv equiv-selftest respin route-gate-b views-compare-selftest views-compare-selftest-b xor equiv-synth-b equiv-respin equiv-respin-selftest
 
 # FULL SIGN-OFF

@@ -7,15 +7,20 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 REVISION_B_RTL = "build/revision_b/"
 BENCH_DEFINE = "REVISION_B"
+# Revision B's bench also binds the check of its REFRESH clear exception's assumptions onto the
+# top's ports, so that every sign-off run of the bench, on the RTL and on the netlists, checks it.
+BENCH_CHECKS = ["tb/refresh_clear_bus_check.sv", "tb/refresh_clear_bus_bind_b.sv"]
 
 
 def revision_b(design):
-    """design.json with the RTL taken from the patched copy and the bench's revision define."""
+    """design.json with the RTL taken from the patched copy, and the bench's revision define and checks."""
     result = json.loads(json.dumps(design))
     result["files"] = [REVISION_B_RTL + name for name in design["files"]]
     bench = {}
     for key, value in design["bench"].items():
         bench[key] = value
+        if key == "files":
+            bench["files"] = value + BENCH_CHECKS
         if key == "inc":
             bench["defines"] = design["bench"].get("defines", []) + [BENCH_DEFINE]
     result["bench"] = bench
