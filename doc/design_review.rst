@@ -5,7 +5,7 @@ The plan was reviewed against the customer's requirements before design work, by
 working concrete cases through it: ordinary operation, limits, errors and mode changes,
 and the budgets. Findings R1 to R12 come from that review, R13 to R17 from a second
 review of the specification's own hazards, R18 to R26 from the closure of the base layout,
-and R27 to R31 from the metal-only respin. Each fix is part of the Sambre-SNC specification,
+R27 to R31 from the metal-only respin, and R32 and R33 from the hand-off of release 1.0. Each fix is part of the Sambre-SNC specification,
 of its interface note or of the flow.
 
 Bench runs are named by their plusargs (``+test=NAME``). Layout runs are recorded in
@@ -340,3 +340,24 @@ Bench runs are named by their plusargs (``+test=NAME``). Layout runs are recorde
      - ``make equiv-synth-b``: equivalent in 25 s; the sign-off's ``equiv`` proves all 9,167
        registers, and revision B ends SIGNOFF OPEN with only the die-area goal (run record
        "Whole sign-off of revision B against its ECO synthesis").
+   * - R32
+     - high
+     - The hand-off timing models were written without the block's derates: early
+       clock-to-output within 2 ps of late, so a parent signing off hold at ff on them reads
+       up to 0.112 ns (ss: 0.319 ns) better than the block and can miss a real violation.
+     - Each written model's port arcs are moved to the block's own derated port timing in
+       one port context, and the views build fails unless every port compares within
+       0.001 ns. Revision B's parent gets the two-cycle path on the REFRESH decode's inputs.
+     - Hold and setup equal the block's at every port and corner, both revisions; the written
+       models fail the comparison (run record "Hand-off models with early and late arcs").
+   * - R33
+     - medium
+     - The REFRESH clear check (R30) ran only outside sign-off, and it reads internal signals,
+       which the gate-level and mutant runs of sign-off cannot build.
+     - Revision B's sign-off bench binds a check of the exception's port-level assumptions
+       (hclk toggling with clk, decode inputs held through the clk edge between hclk edges);
+       the internal part stays in ``make bench-bad-b``.
+     - ``make refresh-check-test``: the good case passes, both bad cases fail; revision B's
+       bench, gate-level runs and mutants pass with it bound in (run record "Both sign-offs
+       from make signoff on a clean checkout, release 1.0.1", planned).
+

@@ -234,6 +234,17 @@ design, which the sign-off command does not allow in the testbench because the g
 runs reuse it. ``make bench-bad-b`` therefore binds it into revision B's testbench itself and
 runs all twelve runs with it.
 
+The part of that check that lies at the block's ports is bound into revision B's sign-off
+testbench: ``tb/refresh_clear_bus_check.sv``, bound by ``tb/refresh_clear_bus_bind_b.sv``, which
+``design_b.json`` lists after the testbench. In every clk cycle with both resets high it checks
+that hclk toggles with clk, and in every cycle that ends on a rising hclk edge that the 14 inputs
+of the read decode equal those of the cycle before. It reads only the top's ports, so the
+sign-off command runs it with every bench run on the RTL, in the gate-level runs on both
+netlists and in the mutant runs. Its unit bench (``make refresh-check-test``) passes a master
+that launches from hclk and fails one address phase launched at the clk edge in between, and an
+hclk held for one clk cycle. That the flop takes the clear only in the cycle that ends on the
+hclk edge is left to the testbench's REFRESH cases, which read ``STATUS`` at the ports.
+
 Mutants of revision B
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -297,9 +308,10 @@ Open points
 - The cut testbench above was a one-off run and is not repeated by ``make bench-bad``.
 - The page-done proof is of RTL behaviour. Metastability is outside it, but the mutant keeps
   the one-bit change per event on which the synchronizer relies.
-- The REFRESH clear check runs only in ``make bench-bad-b``, because the sign-off testbench
-  must not reach inside the design. Revision B's gate-level runs will not carry it.
-- The check covers the testbench's AHB master, which changes its outputs 1 ns after each hclk
+- The REFRESH clear check on ``hclk_phase`` runs only in ``make bench-bad-b``, because the
+  sign-off testbench must not reach inside the design; the sign-off bench carries its port
+  part only. Its held-input vector is 13 bits wide for 14 inputs and leaves ``ahb_hsel`` out.
+- Both checks cover the testbench's AHB master, which changes its outputs 1 ns after each hclk
   edge. The two-cycle exception also needs every master on the die's AHB to launch them from
   hclk, which is not checked here.
 - A set meets an enabled clear in only two cycles of one run, both in the four trials of

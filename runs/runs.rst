@@ -249,3 +249,11 @@ column gives the title of the run's record in this folder.
      - 0
      - 827,476 cells
      - Both sign-offs from make signoff on a clean checkout
+   * - hand-off models with early and late arcs, both revisions (ci13 build, 4 threads a session)
+     - Liberty at ss, tt, ff, compared with the block port by port
+     - written models at ss up to 0.31 ns better than the block at the outputs; adjusted equal
+     - written models at ff up to 0.112 ns better; adjusted equal within 0.001 at every port
+     - -
+     - -
+     - -
+     - Hand-off models with early and late arcs
