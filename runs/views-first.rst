@@ -144,3 +144,10 @@ Not checked
   synchronizer. The budget report cuts those clock pairs.
 * The abstract was not read by a router at a parent level, and no parent was built on it.
 * Revision B has no database yet, so its views were not built.
+
+Later
+-----
+
+The models were later rewritten with their early and late port arcs set from the block's own
+derated port timing, which closes the hold difference above; the model-against-block tables
+for every port group are in run record "Hand-off models with early and late arcs".
