@@ -354,10 +354,10 @@ Bench runs are named by their plusargs (``+test=NAME``). Layout runs are recorde
      - medium
      - The REFRESH clear check (R30) ran only outside sign-off, and it reads internal signals,
        which the gate-level and mutant runs of sign-off cannot build.
-     - Revision B's sign-off bench binds a check of the exception's port-level assumptions
+     - Revision B's sign-off bench holds a check of the exception's port-level assumptions
        (hclk toggling with clk, decode inputs held through the clk edge between hclk edges);
        the internal part stays in ``make bench-bad-b``.
      - ``make refresh-check-test``: the good case passes, both bad cases fail; revision B's
-       bench, gate-level runs and mutants pass with it bound in (run record "Both sign-offs
+       bench, gate-level runs and mutants pass with it (run record "Both sign-offs
        from make signoff on a clean checkout, release 1.0.1", planned).
 

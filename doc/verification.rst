@@ -234,11 +234,14 @@ design, which the sign-off command does not allow in the testbench because the g
 runs reuse it. ``make bench-bad-b`` therefore binds it into revision B's testbench itself and
 runs all twelve runs with it.
 
-The part of that check that lies at the block's ports is bound into revision B's sign-off
-testbench: ``tb/refresh_clear_bus_check.sv``, bound by ``tb/refresh_clear_bus_bind_b.sv``, which
-``design_b.json`` lists after the testbench. In every clk cycle with both resets high it checks
-that hclk toggles with clk, and in every cycle that ends on a rising hclk edge that the 14 inputs
-of the read decode equal those of the cycle before. It reads only the top's ports, so the
+The part of that check that lies at the block's ports is in revision B's sign-off testbench:
+``tb/refresh_clear_bus_check.sv``, instantiated by revision B's bench top
+``tb/sambre_snc_b_tb.sv`` beside the testbench, on the testbench's own signals at the top's
+ports; ``design_b.json`` names that top. The sign-off command's design check refuses any
+``bind``, into the design or into the testbench, as reaching inside the design, so the check is
+instantiated rather than bound. In every clk cycle with both resets high it checks that hclk
+toggles with clk, and in every cycle that ends on a rising hclk edge that the 14 inputs of the
+read decode equal those of the cycle before. It reads only signals at the top's ports, so the
 sign-off command runs it with every bench run on the RTL, in the gate-level runs on both
 netlists and in the mutant runs. Its unit bench (``make refresh-check-test``) passes a master
 that launches from hclk and fails one address phase launched at the clk edge in between, and an

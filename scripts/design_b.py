@@ -7,9 +7,11 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 REVISION_B_RTL = "build/revision_b/"
 BENCH_DEFINE = "REVISION_B"
-# Revision B's bench also binds the check of its REFRESH clear exception's assumptions onto the
-# top's ports, so that every sign-off run of the bench, on the RTL and on the netlists, checks it.
-BENCH_CHECKS = ["tb/refresh_clear_bus_check.sv", "tb/refresh_clear_bus_bind_b.sv"]
+# Revision B's bench top holds the testbench and, beside it, the check of its REFRESH clear
+# exception's assumptions on the testbench's signals, so that every sign-off run of the bench,
+# on the RTL and on the netlists, checks it.
+BENCH_TOP = "sambre_snc_b_tb"
+BENCH_CHECKS = ["tb/refresh_clear_bus_check.sv", "tb/sambre_snc_b_tb.sv"]
 
 
 def revision_b(design):
@@ -19,6 +21,8 @@ def revision_b(design):
     bench = {}
     for key, value in design["bench"].items():
         bench[key] = value
+        if key == "top":
+            bench["top"] = BENCH_TOP
         if key == "files":
             bench["files"] = value + BENCH_CHECKS
         if key == "inc":

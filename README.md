@@ -21,7 +21,7 @@ north band.
 
 This drop is release 1.0.1. Release 1.0 was commit `671d7e1`; 1.0.1 changes no layout. It
 renews the hand-off timing models with early and late arcs set from the block's own port
-timing, binds a check of revision B's REFRESH clear exception into revision B's sign-off bench,
+timing, adds a check of revision B's REFRESH clear exception to revision B's sign-off bench,
 and completes the outline record.
 
 Neither revision is signed off. Both whole sign-off runs end SIGNOFF OPEN with only the
@@ -32,7 +32,7 @@ and the global-route overflow (below).
 | Target (specification) | Limit | Base | Revision B | Run record (commit) |
 |---|---|---|---|---|
 | Lane service time per codeword | at most 1,150 core cycles | 1,128 in the workload, 1,131 at most | the same | Fourth whole sign-off run (layout `eee4ab0`); Whole sign-off of revision B against its ECO synthesis (respin `2c26aaf`, ECO synthesis `256238f`) |
-| Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs on the RTL and both netlists; 99.9% and 98.4%; 29 of 30, 20 of 20 | the same figures, with the REFRESH clear bus check bound in | the same |
+| Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs on the RTL and both netlists; 99.9% and 98.4%; 29 of 30, 20 of 20 | the same figures, with the REFRESH clear bus check beside the testbench | the same |
 | Synthesized cells (planned 83,000) | about 83,000 | 73,689 | 73,710 (ECO synthesis) | the same |
 | Die area at 55% starting utilization (goal) | at most 3,868,854 um2 | 4,402,410 um2: open, the 55% outline did not route | the same outline | Fixed outline at 55% starting utilization |
 | Final netlist equal to the synthesis and to the RTL | proved | proved; 9,151 of 9,165 registers against the RTL, 14 by random runs | proved; 9,153 of 9,167, the same 14 by random runs | Fourth whole sign-off run; Whole sign-off of revision B against its ECO synthesis |
