@@ -113,15 +113,18 @@ floorplan-check-test:
 	$(PYTHON) tests/check_floorplan/run_test.py
 
 # Constraints, macros, supplies, routing, slack and electrical rules of the repaired layout that
-# sign-off reads, and the committed hand-off views against a fresh build. Misses that
+# sign-off reads, and the committed hand-off views against a fresh build. The views are made by a
+# make of their own, which finds the layout's SRAM views as the layout left them. Misses that
 # signoff/pending lists do not fail it.
-route-gate: eco views
+route-gate: eco
+	$(MAKE) views
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only constrained,sdc,exceptions,macros,grid,routing,slack,electrical,rebuilt \
 	    --out $(BUILD)/signoff/route
 
 # REVISION B
 # The same subset on the respin layout, with the frozen base layers and its own views.
-route-gate-b: respin $(NETLIST_B_ECO) views-b
+route-gate-b: respin $(NETLIST_B_ECO)
+	$(MAKE) views-b
 	$(SIGNOFF) run $(CONFIG_B) -j $(SIGNOFF_CORES) --only constrained,sdc,exceptions,macros,grid,routing,slack,electrical,frozen,rebuilt \
 	    --out $(BUILD)/signoff/route_b
 
