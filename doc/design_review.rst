@@ -359,5 +359,5 @@ Bench runs are named by their plusargs (``+test=NAME``). Layout runs are recorde
        the internal part stays in ``make bench-bad-b``.
      - ``make refresh-check-test``: the good case passes, both bad cases fail; revision B's
        bench, gate-level runs and mutants pass with it (run record "Both sign-offs
-       from make signoff on a clean checkout, release 1.0.1", planned).
+       from make signoff on a clean checkout, release 1.0.1").
 

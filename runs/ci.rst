@@ -24,5 +24,14 @@ from a clean clone of the repository with an empty build folder and an empty HOM
        netlist were identical to ``ci10``'s. This build (``ci13``) then ran ``make signoff``
        (run record "Both sign-offs from make signoff on a clean checkout").
 
-Later commits up to release 1.0 (``671d7e1``) changed documents, run records and the pending
-list only.
+   * - ``e4c735f``
+     - 111 min
+     - Release 1.0.1's code: the views rebuilt and compared with the block in the route gates,
+       the comparison's self-tests, the REFRESH clear bus check and its unit bench. Run with an
+       environment holding only PATH and the empty HOME. Its repaired and respin DEF files, the
+       ECO synthesis netlist and all eight hand-off views were identical to those of ``ci13``
+       and to the committed copies. This build (``ci14``) then ran ``make signoff`` (run record
+       "Both sign-offs from make signoff on a clean checkout, release 1.0.1").
+
+Commits between ``256238f`` and release 1.0 (``671d7e1``) changed documents, run records and the
+pending list only.

@@ -215,7 +215,7 @@ column gives the title of the run's record in this folder.
      - +0.131
      - -
      - 0
-     - 827,476 cells
+     - 827,476 um2 of cells
      - Fourth whole sign-off run
    * - respin of revision B on that layout (ci10, 8 threads)
      - routed respin, GDS, XOR, proof
@@ -231,7 +231,7 @@ column gives the title of the run's record in this folder.
      - +0.126
      - -
      - 0
-     - 827,476 cells
+     - 827,476 um2 of cells
      - Whole sign-off of revision B
    * - whole sign-off of revision B against its ECO synthesis (ci10, 8 threads)
      - whole sign-off, SIGNOFF OPEN (die-area goal only)
@@ -239,7 +239,7 @@ column gives the title of the run's record in this folder.
      - +0.126
      - -
      - 0
-     - 827,476 cells
+     - 827,476 um2 of cells
      - Whole sign-off of revision B against its ECO synthesis
    * - make signoff on the clean checkout ci13 (8 threads)
      - both whole sign-offs and own checks, SIGNOFF OPEN (die-area goal only) for each
@@ -247,7 +247,7 @@ column gives the title of the run's record in this folder.
      - +0.131 and +0.126
      - -
      - 0
-     - 827,476 cells
+     - 827,476 um2 of cells
      - Both sign-offs from make signoff on a clean checkout
    * - hand-off models with early and late arcs, both revisions (ci13 build, 4 threads a session)
      - Liberty at ss, tt, ff, compared with the block port by port
@@ -257,3 +257,11 @@ column gives the title of the run's record in this folder.
      - -
      - -
      - Hand-off models with early and late arcs
+   * - make signoff on the clean checkout ci14, release 1.0.1 (8 threads)
+     - both whole sign-offs and own checks, SIGNOFF OPEN (die-area goal only) for each
+     - +0.195 and +0.183 / 0
+     - +0.131 and +0.126
+     - -
+     - 0
+     - 827,476 um2 of cells
+     - Both sign-offs from make signoff on a clean checkout, release 1.0.1

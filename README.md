@@ -47,9 +47,12 @@ and the global-route overflow (below).
 | Global-route overflow | none | 23,389 to 28,420 tracks over: open | the same | Routing margin at the present outline |
 | Own layout checks: SCK insertion, host output path, CS# clear, scan shift | at most 3.5 ns; 7 ns less 0.6; met; 16 chains | 2.72 ns at ss; +2.24 ns; met; 16 of 16 | 2.73 ns; +2.22 ns; met; 16 of 16 | Fourth whole sign-off run; Whole sign-off of revision B |
 
-`make signoff` on a clean checkout of commit `6a1bb34` ran both whole sign-offs with every own
-check and gave these figures again (run record "Both sign-offs from make signoff on a clean
-checkout"). The run records are under `runs/`, listed in `runs/runs.rst`.
+`make signoff` on a clean checkout of commit `e4c735f` (release 1.0.1's code; later commits change
+documents and run records only) ran both whole sign-offs with every own check and ended as
+release 1.0's: SIGNOFF OPEN with only the die-area goal, base 30 checks passed and revision B
+31, `lock` and `rebuilt` passing, figures equal to these (run record "Both sign-offs from make
+signoff on a clean checkout, release 1.0.1"). The run records are under `runs/`, listed in
+`runs/runs.rst`.
 
 Open items stand in `signoff/pending`, each with its reason:
 
