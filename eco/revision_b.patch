@@ -9,7 +9,7 @@
  
    // CONFIGURATION
    output logic              control_ready,
-@@ -187,6 +189,7 @@
+@@ -190,6 +192,7 @@
        WORD_STATUS: begin
          read_value[5:0] = status_core;
          read_value[8] = control_ready;
@@ -17,7 +17,7 @@
        end
        WORD_ECC_THRESHOLD: begin
          read_value[4:0] = ecc_threshold;
-@@ -233,6 +236,8 @@
+@@ -236,6 +239,8 @@
      end
    end
  
@@ -105,22 +105,33 @@
      .control_ready     (control_ready),
      .ecc_threshold     (ecc_threshold),
      .trim_id           (trim_id),
-@@ -482,6 +489,29 @@
+@@ -482,6 +489,40 @@
      .fabric_clear      (fabric_clear)
    );
  
 +  // REFRESH
 +  // A STATUS read is seen on two clk edges, and only the one that is also an hclk edge loads the
-+  // read data. The fabric reset releases on an hclk edge, so hclk_phase is high in exactly the clk
-+  // cycles that end on an hclk edge, and the read clears REFRESH there. The read decode is an
-+  // hclk path of 20 ns on that edge.
-+  always_ff @(posedge clk or negedge fabric_rst_n) begin
-+    if (!fabric_rst_n) begin
-+      hclk_phase <= 1'b0;
++  // read data. hclk_seen takes hclk_toggle on every clk edge, and hclk_toggle takes the inverse of
++  // hclk_seen on every hclk edge, so the two agree, and hclk_phase is high, in exactly the clk
++  // cycles that end on an hclk edge. This holds from the first hclk edge on, whatever state the
++  // two start in, and without the fabric reset. The read clears REFRESH there. The read decode is
++  // an hclk path of 20 ns on that edge.
++  logic hclk_toggle;
++  logic hclk_seen;
++
++  always_ff @(posedge hclk) begin
++    hclk_toggle <= ~hclk_seen;
++  end
++
++  always_ff @(posedge clk or negedge core_rst_n) begin
++    if (!core_rst_n) begin
++      hclk_seen <= 1'b0;
 +    end else begin
-+      hclk_phase <= ~hclk_phase;
++      hclk_seen <= hclk_toggle;
 +    end
 +  end
++
++  assign hclk_phase = hclk_seen == hclk_toggle;
 +
 +  always_ff @(posedge clk or negedge core_rst_n) begin
 +    if (!core_rst_n) begin

@@ -77,7 +77,10 @@ module ahb_slave (
   logic [9:0] data_word;
   logic [3:0] data_byte_enable;
 
-  always_ff @(posedge hclk or negedge hrst_n) begin
+  // These feed the clk domain (table_write holds the remap's requests back), so the fabric reset
+  // clears them on an hclk edge and never asynchronously: a data phase open when hrst_n falls
+  // ends on its own edge, and the next one finds the reset.
+  always_ff @(posedge hclk) begin
     if (!hrst_n) begin
       data_write <= 1'b0;
       data_word <= '0;

@@ -79,7 +79,7 @@ module host_if (
   );
 
   // STATUS BRIDGE
-  localparam int STATUS_BITS = 40;
+  localparam int STATUS_BITS = 16;
 
   logic [STATUS_BITS-1:0] status;
   logic [STATUS_BITS-1:0] snapshot;
@@ -93,24 +93,44 @@ module host_if (
   logic [1:0]             snap_next_buffer;
   logic                   snap_next_ready;
   logic [3:0]             snap_done_count;
-  logic [23:0]            snap_id_bytes;
 
-  assign status = {id_bytes, done_count, next_ready, next_buffer, host_buffer, st_cont, st_eccs, st_pfail, st_efail, st_wel, st_oip};
+  assign status = {done_count, next_ready, next_buffer, host_buffer, st_cont, st_eccs, st_pfail, st_efail, st_wel, st_oip};
 
   // The snapshot resets to OIP = 1, so the SCK side reports busy while rst_n is low and until the core publishes.
   status_bridge #(
     .WIDTH       (STATUS_BITS),
-    .RESET_VALUE (40'h1)
+    .RESET_VALUE (16'h1)
   ) u_status (
-    .clk       (clk),
-    .clk_rst_n (clk_rst_n),
-    .status    (status),
-    .sck       (host_sck),
-    .sck_rst_n (rst_n),
-    .snapshot  (snapshot)
+    .clk           (clk),
+    .clk_rst_n     (clk_rst_n),
+    .status        (status),
+    .sck           (host_sck),
+    .sck_rst_n     (rst_n),
+    .snapshot      (snapshot),
+    .snapshot_next ()
   );
 
-  assign {snap_id_bytes, snap_done_count, snap_next_ready, snap_next_buffer, snap_host_buffer, snap_cont, snap_eccs, snap_pfail, snap_efail, snap_wel, snap_oip} = snapshot;
+  assign {snap_done_count, snap_next_ready, snap_next_buffer, snap_host_buffer, snap_cont, snap_eccs, snap_pfail, snap_efail, snap_wel, snap_oip} = snapshot;
+
+  // ID BRIDGE
+  // The ID bytes cross on their own, so that no other status update in progress holds them back,
+  // and are read from the value that their snapshot takes on the edge that loads them. The x8 Read
+  // ID loads its first byte on its third edge, the one that takes the snapshot after the two
+  // synchronizer edges, so that byte shows a TRIM_ID held before the command's first edge.
+  logic [23:0] snap_id_bytes;
+
+  status_bridge #(
+    .WIDTH       (24),
+    .RESET_VALUE (24'h0)
+  ) u_id_bytes (
+    .clk           (clk),
+    .clk_rst_n     (clk_rst_n),
+    .status        (id_bytes),
+    .sck           (host_sck),
+    .sck_rst_n     (rst_n),
+    .snapshot      (),
+    .snapshot_next (snap_id_bytes)
+  );
 
   // COMMAND DECODER
   logic        cmd_push;

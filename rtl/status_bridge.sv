@@ -9,7 +9,8 @@ module status_bridge #(
 
   input  logic             sck,
   input  logic             sck_rst_n,
-  output logic [WIDTH-1:0] snapshot
+  output logic [WIDTH-1:0] snapshot,
+  output logic [WIDTH-1:0] snapshot_next     // the value that the snapshot takes on this edge
 );
 
   logic [WIDTH-1:0] held;
@@ -65,11 +66,13 @@ module status_bridge #(
 
   assign consistent = synced[WIDTH+1] == synced[WIDTH];
 
+  assign snapshot_next = consistent ? synced[WIDTH-1:0] : snapshot;
+
   always_ff @(posedge sck or negedge sck_rst_n) begin
     if (!sck_rst_n) begin
       snapshot <= RESET_VALUE;
-    end else if (consistent) begin
-      snapshot <= synced[WIDTH-1:0];
+    end else begin
+      snapshot <= snapshot_next;
     end
   end
 

@@ -3003,6 +3003,18 @@ module sambre_snc_tb;
     expect_status(8'h03, 8'h02, "WEL after 25 one-edge commands 30 ns apart");
     expect_no_command("crossings");
     note("back-to-back commands with 30 ns CS# high in x1, x4 and x8, mode switches and a one-edge burst");
+
+    // TRIM_ID written while SCK is stopped, then an octal Read ID
+    for (int step = 0; step < 3; step++) begin
+      trim_id = 24'(random_word());
+      ahb_write(REG_TRIM_ID, {8'h00, trim_id});
+      #(T_STATUS);
+      read_id(3);
+      check(rx_bytes[0] == trim_id[7:0] && rx_bytes[1] == trim_id[15:8] && rx_bytes[2] == trim_id[23:16],
+            $sformatf("octal Read ID %02h %02h %02h tSTATUS after TRIM_ID was written to %06h with SCK stopped",
+                      rx_bytes[0], rx_bytes[1], rx_bytes[2], trim_id));
+    end
+    note("octal Read ID tSTATUS after a TRIM_ID write, with no SCK edge in between, returns the new bytes");
   endtask
 
   // RUN: REVIEW

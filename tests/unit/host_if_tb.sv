@@ -324,27 +324,44 @@ module host_if_tb;
 
   // TORN STATUS SAMPLES
   // A sample whose begin and end toggles differ may have caught the held fields in motion: such samples get
-  // random held bits, and every snapshot must still be a status that the core published.
-  bit            published [logic [39:0]];
-  logic [41:0]   torn;
+  // random held bits, and every snapshot must still be a status that the core published. The same holds
+  // for the ID bytes' own bridge.
+  bit            published [logic [15:0]];
+  bit            published_id [logic [23:0]];
+  logic [17:0]   torn;
+  logic [25:0]   torn_id;
   int            torn_samples = 0;
+
+  // The ID snapshot starts from its reset value, 0.
+  initial published_id[24'h0] = 1'b1;
 
   always @(posedge clk) begin
     published[dut.status] = 1'b1;
+    published_id[dut.id_bytes] = 1'b1;
   end
 
   always @(posedge host_sck) begin
     #0.1;
-    if (dut.u_status.u_sync.stage1[41] != dut.u_status.u_sync.stage1[40]) begin
-      torn = {dut.u_status.u_sync.stage1[41:40], 8'($urandom), $urandom};
+    if (dut.u_status.u_sync.stage1[17] != dut.u_status.u_sync.stage1[16]) begin
+      torn = {dut.u_status.u_sync.stage1[17:16], 16'($urandom)};
       force dut.u_status.u_sync.stage1 = torn;
       #0.1;
       release dut.u_status.u_sync.stage1;
       torn_samples++;
     end
+    if (dut.u_id_bytes.u_sync.stage1[25] != dut.u_id_bytes.u_sync.stage1[24]) begin
+      torn_id = {dut.u_id_bytes.u_sync.stage1[25:24], 24'($urandom)};
+      force dut.u_id_bytes.u_sync.stage1 = torn_id;
+      #0.1;
+      release dut.u_id_bytes.u_sync.stage1;
+      torn_samples++;
+    end
     #0.1;
     if (!published.exists(dut.snapshot)) begin
-      fail($sformatf("snapshot %010h was never published", dut.snapshot));
+      fail($sformatf("snapshot %04h was never published", dut.snapshot));
+    end
+    if (!published_id.exists(dut.u_id_bytes.snapshot)) begin
+      fail($sformatf("ID snapshot %06h was never published", dut.u_id_bytes.snapshot));
     end
   end
 
