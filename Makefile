@@ -20,7 +20,7 @@ include scripts/checks.mk
 include scripts/xor.mk
 
 .PHONY: all synth-b-eco ci check-model check-cases unit bench-bad bench-bad-b refresh-check-test bench bench-b design-b-check early floorplan-check \
-    floorplan-check-test route-gate route-gate-b checks-b signoff clean
+    floorplan-check-test route-gate route-gate-b checks-b fabric-reset-check-b signoff clean
 
 all: eco respin layout-picture routed-picture
 
@@ -131,13 +131,17 @@ route-gate-b: respin $(NETLIST_B_ECO)
 # The own checks on the respin layout. Spare coverage is left out, since the respin takes spare
 # cells and their groups no longer meet the base's rules.
 checks-b: respin $(NETLIST_B_ECO)
-	$(MAKE) -k cs-clear-check sck-insertion supply-points scan-shift xcheck xcheck-netlist \
+	$(MAKE) -k cs-clear-check fabric-reset-check sram-pin-slew sck-insertion supply-points scan-shift xcheck xcheck-netlist \
 	    CHECKS_DEF=$(RESPIN_DIR)/respin.def CHECKS_DIR=$(abspath $(BUILD)/checks_b) \
 	    XCHECK_FILES="$(REVISION_B_FILES)" XCHECK_NETLIST=$(NETLIST_B_ECO)
 
+# The fabric reset check alone on the respin layout, for the continuous integration.
+fabric-reset-check-b: respin
+	$(MAKE) fabric-reset-check CHECKS_DEF=$(RESPIN_DIR)/respin.def CHECKS_DIR=$(abspath $(BUILD)/checks_b)
+
 # CONTINUOUS INTEGRATION
 ci: check-model check-cases unit bench-bad bench-bad-b refresh-check-test checks-test floorplan-check-test xcheck bench bench-b equiv-mutants place early floorplan-check \
-    eco xor-test route-gate checks equiv equiv-selftest respin route-gate-b views-compare-selftest views-compare-selftest-b xor equiv-synth-b equiv-respin equiv-respin-selftest
+    eco xor-test route-gate checks equiv equiv-selftest respin route-gate-b fabric-reset-check-b views-compare-selftest views-compare-selftest-b xor equiv-synth-b equiv-respin equiv-respin-selftest
 
 # FULL SIGN-OFF
 # Both revisions, each with its hand-off views and own checks ahead of its whole sign-off run.

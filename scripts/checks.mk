@@ -1,6 +1,8 @@
 # TARGETS
 #   checks            every check below
 #   cs-clear-check    CS# clear hold and setup through the reset arcs, slow and fast corner
+#   fabric-reset-check  hrst_n through the reset arcs into the clk and hclk registers, slow and fast corner
+#   sram-pin-slew     slew at the SRAM address and mask pins against the macro's default limit, slow corner
 #   sck-insertion     SCK insertion delay and host output path, three corners
 #   spare-coverage    spare groups, their area, reach, clock, chain and reset
 #   supply-points     sign-off's supply points against the met5 strap ends of the layout
@@ -23,6 +25,7 @@ CHECKS_SDC ?= $(CHECKS_PROJECT)/constraints/sambre_snc.sdc
 CHECKS_OPENROAD ?= openroad
 CHECKS_PYTHON ?= python3
 CHECKS_SCK_MACROS ?= 9
+CHECKS_SRAM_MACROS ?= 9
 
 CHECKS_SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 CHECKS_SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -31,9 +34,9 @@ CHECKS_LEFS := PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
 CHECKS_SESSION := $(CHECKS_LEFS) SNC_SDC=$(CHECKS_SDC) SNC_DEF=$(CHECKS_DEF) \
     SNC_MACRO_LIBS="$(foreach sram,$(CHECKS_SRAMS),$(CHECKS_SRAM_DIR)/lib/$(sram)_TT_1p8V_25C.lib)"
 
-.PHONY: checks cs-clear-check sck-insertion spare-coverage supply-points supply-points-write clock-path-slew checks-test
+.PHONY: checks cs-clear-check fabric-reset-check sram-pin-slew sck-insertion spare-coverage supply-points supply-points-write clock-path-slew checks-test
 
-checks: cs-clear-check sck-insertion spare-coverage supply-points scan-shift xcheck xcheck-netlist clock-path-slew
+checks: cs-clear-check fabric-reset-check sram-pin-slew sck-insertion spare-coverage supply-points scan-shift xcheck xcheck-netlist clock-path-slew
 
 # CS# CLEAR
 CS_CLEAR_CORNERS := ss_100C_1v60 ff_n40C_1v95
@@ -46,6 +49,25 @@ cs-clear-%:
 	    $(CHECKS_OPENROAD) -threads 1 -no_init -exit $(CHECKS_PROJECT)/scripts/cs_clear_check.tcl > $(CHECKS_DIR)/cs_clear_$*.log 2>&1 \
 	    || { grep -E '^(MISS|Error)|FAIL' $(CHECKS_DIR)/cs_clear_$*.log; exit 1; }
 	grep -q '^cs clear check: met' $(CHECKS_DIR)/cs_clear_$*.log
+
+# FABRIC RESET
+fabric-reset-check: $(foreach corner,$(CS_CLEAR_CORNERS),fabric-reset-$(corner))
+
+fabric-reset-%:
+	mkdir -p $(CHECKS_DIR)
+	$(CHECKS_SESSION) SNC_CORNER=$* SNC_SPEF=$(subst %,$*,$(CHECKS_SPEF)) SNC_REPORT=$(CHECKS_DIR)/fabric_reset_$*.txt \
+	    $(CHECKS_OPENROAD) -threads 1 -no_init -exit $(CHECKS_PROJECT)/scripts/fabric_reset_check.tcl > $(CHECKS_DIR)/fabric_reset_$*.log 2>&1 \
+	    || { grep -E '^(MISS|Error)|FAIL' $(CHECKS_DIR)/fabric_reset_$*.log; exit 1; }
+	grep -q '^fabric reset check: met' $(CHECKS_DIR)/fabric_reset_$*.log
+
+# SRAM PIN SLEW
+sram-pin-slew:
+	mkdir -p $(CHECKS_DIR)
+	$(CHECKS_SESSION) SNC_CORNER=ss_100C_1v60 SNC_SPEF=$(subst %,ss_100C_1v60,$(CHECKS_SPEF)) SNC_SRAM_MACROS=$(CHECKS_SRAM_MACROS) \
+	    SNC_REPORT=$(CHECKS_DIR)/sram_pin_slew.txt \
+	    $(CHECKS_OPENROAD) -threads 1 -no_init -exit $(CHECKS_PROJECT)/scripts/sram_pin_slew.tcl > $(CHECKS_DIR)/sram_pin_slew.log 2>&1 \
+	    || { grep -E '^(MISS|Error)|FAIL' $(CHECKS_DIR)/sram_pin_slew.log; exit 1; }
+	grep -q '^sram pin slew: met' $(CHECKS_DIR)/sram_pin_slew.log
 
 # SCK INSERTION
 SCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95

@@ -28,6 +28,9 @@ class Layout:
     def cell(self, name, master, x, y, timing=False):
         self.cells.append((name, CELL + master, x, y, timing))
 
+    def macro(self, name, master, x, y):
+        self.cells.append((name, master, x, y, False))
+
     def port(self, name, direction):
         self.ports.append((name, direction))
         self.connect(name, "PIN", name)
@@ -234,6 +237,94 @@ set_output_delay -clock sck -max 13 [get_ports {host_dq_out[*] host_dq_oe[*]}]
 set_output_delay -clock sck -min 0 [get_ports {host_dq_out[*] host_dq_oe[*]}]
 """
 
+def fabric_layout(bad):
+    """hrst_n into the two reset pins of the fabric reset synchronizer on hclk, whose output feeds
+    the remap's clk synchronizer and an hclk data-phase flop, which feeds a clk flop. The good
+    data-phase flop takes the reset through its data input; the bad one through its reset pin."""
+    layout = Layout(200, 200)
+    for port in ("clk", "hclk", "hrst_n"):
+        layout.port(port, "INPUT")
+    trees = {}
+    for clock in ("clk", "hclk"):
+        name = "clkbuf_0_%s" % clock
+        layout.cell(name, "clkbuf_2", 20, 40 if clock == "clk" else 140, timing=True)
+        layout.connect(clock, name, "A")
+        trees[clock] = "clknet_0_%s" % clock
+        layout.connect(trees[clock], name, "X")
+    layout.cell("u_fabric_reset.tie", "conb_1", 40, 160)
+    layout.connect("u_fabric_reset.one", "u_fabric_reset.tie", "HI")
+    for stage, data in (("first_stage", "u_fabric_reset.one"), ("second_stage", "u_fabric_reset.first_q")):
+        name = "u_fabric_reset." + stage
+        layout.cell(name, "dfrtp_1", 60 if stage == "first_stage" else 80, 150)
+        layout.connect(trees["hclk"], name, "CLK")
+        layout.connect("hrst_n", name, "RESET_B")
+        layout.connect(data, name, "D")
+    layout.connect("u_fabric_reset.first_q", "u_fabric_reset.first_stage", "Q")
+    layout.connect("fabric_rst_n", "u_fabric_reset.second_stage", "Q")
+    layout.cell("u_remap.u_fabric_reset_sync.stage1", "dfxtp_1", 100, 50)
+    layout.connect(trees["clk"], "u_remap.u_fabric_reset_sync.stage1", "CLK")
+    layout.connect("fabric_rst_n", "u_remap.u_fabric_reset_sync.stage1", "D")
+    layout.connect("u_remap.running", "u_remap.u_fabric_reset_sync.stage1", "Q")
+    layout.cell("u_ahb.data_write", "dfrtp_1" if bad else "dfxtp_1", 100, 150)
+    layout.connect(trees["hclk"], "u_ahb.data_write", "CLK")
+    if bad:
+        layout.connect("fabric_rst_n", "u_ahb.data_write", "RESET_B")
+        layout.connect("u_fabric_reset.one", "u_ahb.data_write", "D")
+    else:
+        layout.cell("u_ahb.clear_and", "and2_1", 90, 140)
+        layout.connect("fabric_rst_n", "u_ahb.clear_and", "A")
+        layout.connect("u_fabric_reset.one", "u_ahb.clear_and", "B")
+        layout.connect("u_ahb.data_write_d", "u_ahb.clear_and", "X")
+        layout.connect("u_ahb.data_write_d", "u_ahb.data_write", "D")
+    layout.connect("u_ahb.table_write", "u_ahb.data_write", "Q")
+    layout.cell("u_remap.ready_inv", "inv_2", 110, 100)
+    layout.connect("u_ahb.table_write", "u_remap.ready_inv", "A")
+    layout.connect("u_remap.req_ready", "u_remap.ready_inv", "Y")
+    layout.cell("u_remap.lookup_valid", "dfxtp_1", 120, 50)
+    layout.connect(trees["clk"], "u_remap.lookup_valid", "CLK")
+    layout.connect("u_remap.req_ready", "u_remap.lookup_valid", "D")
+    layout.connect("u_remap.lookup_q", "u_remap.lookup_valid", "Q")
+    return layout
+
+
+def sram_layout(bad):
+    """One 1 kbyte SRAM with its address and mask pins each driven by a buf_4 beside the pin. The
+    bad one drives them all from one inv_1 at the far end of the die."""
+    layout = Layout(1400, 700)
+    layout.port("source", "INPUT")
+    layout.macro("u_buf0_lo.u_macro", "sky130_sram_1kbyte_1rw1r_32x256_8", 100, 200)
+    pins = ["addr0[%d]" % bit for bit in range(8)] + ["addr1[%d]" % bit for bit in range(8)]
+    pins += ["wmask0[%d]" % bit for bit in range(4)]
+    if bad:
+        layout.cell("u_buf0_port.driver", "inv_1", 1300, 650)
+        layout.connect("source", "u_buf0_port.driver", "A")
+        for pin in pins:
+            layout.connect("u_buf0_port.address", "u_buf0_lo.u_macro", pin)
+        layout.connect("u_buf0_port.address", "u_buf0_port.driver", "Y")
+        return layout
+    lef = open(os.path.join(os.environ["PDK_ROOT"], "sky130A", "libs.ref", "sky130_sram_macros", "lef",
+                            "sky130_sram_1kbyte_1rw1r_32x256_8.lef")).read()
+    for index, pin in enumerate(pins):
+        found = re.search(r"PIN %s\n.*?RECT\s+([\d.]+) ([\d.]+)" % re.escape(pin), lef, re.S)
+        x, y = float(found.group(1)), float(found.group(2))
+        x, y = (90, 200 + y) if x < 1 else (100 + x, 190 if y < 1 else 605)
+        name = "u_buf0_port.driver%d" % index
+        layout.cell(name, "buf_4", int(x), int(y))
+        layout.connect("source", name, "A")
+        layout.connect("u_buf0_port.address%d" % index, name, "X")
+        layout.connect("u_buf0_port.address%d" % index, "u_buf0_lo.u_macro", pin)
+    return layout
+
+
+FABRIC_SDC = """create_clock -name clk -period 10 [get_ports clk]
+create_clock -name hclk -period 20 [get_ports hclk]
+set_clock_uncertainty -setup 0.3 [get_clocks {clk hclk}]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk hclk}]
+set_input_delay -clock hclk -max 8 [get_ports hrst_n]
+set_input_delay -clock hclk -min 0 [get_ports hrst_n]
+"""
+
+
 SCAN_PORTS = [("clk", 1, "INPUT"), ("rst_n", 1, "INPUT"), ("hclk", 1, "INPUT"), ("hrst_n", 1, "INPUT"),
               ("host_sck", 1, "INPUT"), ("host_cs_n", 1, "INPUT"), ("host_dq_in", 8, "INPUT"),
               ("host_dq_out", 8, "OUTPUT"), ("host_dq_oe", 8, "OUTPUT"), ("arr_rd_data", 16, "INPUT"),
@@ -346,6 +437,26 @@ def case_timing(work, bad, target):
     return MAKE + [target, "CHECKS_DEF=" + layout, "CHECKS_SDC=" + sdc, "CHECKS_DIR=" + folder, "CHECKS_SCK_MACROS=0"]
 
 
+def case_fabric(work, bad):
+    folder = os.path.join(work, "fabric_reset_%s" % ("bad" if bad else "good"))
+    os.makedirs(folder, exist_ok=True)
+    layout = os.path.join(folder, "layout.def")
+    fabric_layout(bad).write(layout)
+    sdc = os.path.join(folder, "fabric.sdc")
+    open(sdc, "w").write(FABRIC_SDC)
+    return MAKE + ["fabric-reset-ff_n40C_1v95", "CHECKS_DEF=" + layout, "CHECKS_SDC=" + sdc, "CHECKS_DIR=" + folder]
+
+
+def case_sram(work, bad):
+    folder = os.path.join(work, "sram_pin_slew_%s" % ("bad" if bad else "good"))
+    os.makedirs(folder, exist_ok=True)
+    layout = os.path.join(folder, "layout.def")
+    sram_layout(bad).write(layout)
+    sdc = os.path.join(folder, "sram.sdc")
+    open(sdc, "w").write("set_max_transition 1.5 [current_design]\n")
+    return MAKE + ["sram-pin-slew", "CHECKS_DEF=" + layout, "CHECKS_SDC=" + sdc, "CHECKS_DIR=" + folder, "CHECKS_SRAM_MACROS=1"]
+
+
 def case_scan(work, bad):
     folder = os.path.join(work, "scan_%s" % ("bad" if bad else "good"))
     os.makedirs(folder, exist_ok=True)
@@ -453,6 +564,10 @@ def main():
         ("spare coverage, buffer loop", case_spare(work, "loop"), 2, r"cannot read the inputs: no source found for spare_1_flop/RESET_B"),
         ("cs clear, good", case_timing(work, False, "cs-clear-ss_100C_1v60"), 0, r"cs clear check: met"),
         ("cs clear, bad", case_timing(work, True, "cs-clear-ss_100C_1v60"), "fail", r"MISS clear after the last edge \(hold\)"),
+        ("fabric reset, good", case_fabric(work, False), 0, r"fabric reset check: met"),
+        ("fabric reset, bad", case_fabric(work, True), "fail", r"MISS clk registers through the reset arcs \(setup\): 1 endpoints"),
+        ("sram pin slew, good", case_sram(work, False), 0, r"sram pin slew: met"),
+        ("sram pin slew, bad", case_sram(work, True), "fail", r"MISS 20 address and mask pins over 0.5 ns"),
         ("sck insertion, good", case_timing(work, False, "sck-insertion-ss_100C_1v60"), 0, r"sck insertion: met"),
         ("sck insertion, bad", case_timing(work, True, "sck-insertion-ss_100C_1v60"), "fail", r"MISS \d+ sinks above 3.5 ns"),
         ("sck insertion, no DEF", MAKE + ["sck-insertion-tt_025C_1v80", "CHECKS_DEF=" + os.path.join(work, "none.def"),
