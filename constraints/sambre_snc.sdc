@@ -82,8 +82,10 @@ set_load 0.020 $host_outputs
 set_load 0.020 $array_outputs
 set_load 0.020 $ahb_outputs
 
-# The SRAM address and mask pins carry a 0.04 ns slew limit that no driver meets. They are held to
-# this design limit instead, the cell library's own.
+# The design limit, the cell library's own. The SRAM address and mask pins carry a 0.04 ns limit
+# that no driver meets, and the timer takes this command on the design, clocks and ports only, so
+# the layout's copy of the macro Liberty holds those pins to the macro's default 0.5 ns instead
+# (check sram-pin-slew).
 set_max_transition 1.5 [current_design]
 
 # PORT BUDGETS

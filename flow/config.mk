@@ -17,8 +17,9 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/sambre_snc.sdc
 export SNC_SDC = $(SDC_FILE)
 
 # MACRO VIEWS
-# Run-time copies: the Liberty loses the 0.04 ns slew limit of the address and mask pins, which
-# no driver meets, and the LEF gains a gate area on every input so that antenna repair sees them.
+# Run-time copies: the Liberty's 0.04 ns slew limit of the address and mask pins, which no driver
+# meets, becomes the macro's own default limit, and the LEF gains a gate area on every input so
+# that antenna repair sees them.
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SNC_VIEWS)/$(sram).lef)
 export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(SNC_VIEWS)/$(sram)_TT_1p8V_25C.lib)
 export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
@@ -29,7 +30,8 @@ $(SNC_VIEWS)/%.lef: $(SRAM_DIR)/lef/%.lef
 
 $(SNC_VIEWS)/%.lib: $(SRAM_DIR)/lib/%.lib
 	mkdir -p $(dir $@)
-	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
+	limit=$$(sed -n 's/^ *default_max_transition *: *\([0-9.]*\) *;.*/\1/p' $< | head -1); test -n "$$limit" \
+	    && sed -e "s/max_transition *: *0\.04 *;/max_transition : $$limit ;/" $< > $@
 
 # CORNERS
 export CORNERS = slow fast
