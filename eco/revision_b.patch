@@ -105,33 +105,29 @@
      .control_ready     (control_ready),
      .ecc_threshold     (ecc_threshold),
      .trim_id           (trim_id),
-@@ -482,6 +489,40 @@
+@@ -482,6 +489,36 @@
      .fabric_clear      (fabric_clear)
    );
  
 +  // REFRESH
 +  // A STATUS read is seen on two clk edges, and only the one that is also an hclk edge loads the
-+  // read data. hclk_seen takes hclk_toggle on every clk edge, and hclk_toggle takes the inverse of
-+  // hclk_seen on every hclk edge, so the two agree, and hclk_phase is high, in exactly the clk
-+  // cycles that end on an hclk edge. This holds from the first hclk edge on, whatever state the
-+  // two start in, and without the fabric reset. The read clears REFRESH there. The read decode is
-+  // an hclk path of 20 ns on that edge.
-+  logic hclk_toggle;
-+  logic hclk_seen;
++  // read data. hclk_running is the fabric reset taken on hclk, so it changes only just after hclk
++  // edges, and hclk_phase, held low while it is low, is high in exactly the clk cycles that end on
++  // an hclk edge. The read clears REFRESH there. The read decode is an hclk path of 20 ns on that
++  // edge. Neither register takes the fabric reset asynchronously.
++  logic hclk_running;
 +
 +  always_ff @(posedge hclk) begin
-+    hclk_toggle <= ~hclk_seen;
++    hclk_running <= fabric_rst_n;
 +  end
 +
-+  always_ff @(posedge clk or negedge core_rst_n) begin
-+    if (!core_rst_n) begin
-+      hclk_seen <= 1'b0;
++  always_ff @(posedge clk) begin
++    if (!hclk_running) begin
++      hclk_phase <= 1'b0;
 +    end else begin
-+      hclk_seen <= hclk_toggle;
++      hclk_phase <= ~hclk_phase;
 +    end
 +  end
-+
-+  assign hclk_phase = hclk_seen == hclk_toggle;
 +
 +  always_ff @(posedge clk or negedge core_rst_n) begin
 +    if (!core_rst_n) begin
