@@ -806,6 +806,7 @@ def cones(args):
 
 KINDS = {"sky130_fd_sc_hd__nand2_1": "nand", "sky130_fd_sc_hd__nor2_1": "nor", "sky130_fd_sc_hd__inv_1": "inv",
          "sky130_fd_sc_hd__mux2_1": "mux"}
+MAPPED_BUFFER = "sky130_fd_sc_hd__buf_1"
 
 
 def tcl_list(items):
@@ -823,6 +824,12 @@ def plan(args):
     failures = 0
     for number, change in enumerate(summary, 1):
         mapped = Netlist("%s/mapped_%d.v" % (args.out, number), "patch_%d" % number)
+        # A buffer left by the mapper only joins two nets, such as a new register's output to the
+        # data input of another, so it becomes a wire and takes no spare.
+        for name, (master, pins) in list(mapped.insts.items()):
+            if master == MAPPED_BUFFER:
+                mapped.alias[pins["X"]] = pins["A"]
+                del mapped.insts[name]
         values = {}
         # An inverse input carries the base net itself, and the patch inverts it.
         for port, entry in change["inputs"].items():
