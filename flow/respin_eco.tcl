@@ -541,7 +541,7 @@ dict for {number result} $results {
     set gates [llength [lsearch -all -index 4 $rows gate]]
     set registers [llength [lsearch -all -index 4 $rows register]]
     set total [expr {$gates + $registers}]
-    puts $report "\nCHANGE $number: [expr {$total <= $limit ? "" : "OVER THE LIMIT, "}]$total spare cells ($registers flops, $gates gates), limit $limit"
+    puts $report "\nCHANGE $number: [expr {$gates <= $limit ? "" : "OVER THE LIMIT, "}]$gates spare gates and $registers flops ($total cells), limit $limit gates"
     puts $report "registers changed or added: [llength [dict get $result targets]], [join [lrange [dict get $result targets] 0 5] {, }][expr {[llength [dict get $result targets]] > 6 ? ", ..." : ""}]"
     foreach replacement [dict get $result replacements] {
         puts $report "base net [lindex $replacement 1] gives its loads to the new function"
