@@ -18,7 +18,7 @@
 #   LAYOUT_CORES     layout threads (8)
 #   LAYOUT_SEED      placement seed (0)
 #   RESPIN_BASE_DB   layout that the respin starts from (build/layout/eco.odb)
-#   RESPIN_LIMIT     spare cells allowed for each change (30)
+#   RESPIN_LIMIT     spare gates allowed for each change, its flops besides (30)
 
 BUILD ?= build
 SYNTH_THREADS ?= 8
