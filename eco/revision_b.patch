@@ -114,20 +114,20 @@
 +  // read data. hclk_running is the fabric reset taken on hclk, so it changes only just after hclk
 +  // edges, and hclk_phase, held low while it is low, is high in exactly the clk cycles that end on
 +  // an hclk edge. The read clears REFRESH there. The read decode is an hclk path of 20 ns on that
-+  // edge. Neither register takes the fabric reset asynchronously.
++  // edge. Neither register takes the fabric reset asynchronously. The phase is kept inverted, which
++  // takes one spare gate.
 +  logic hclk_running;
++  logic hclk_phase_n;
 +
 +  always_ff @(posedge hclk) begin
 +    hclk_running <= fabric_rst_n;
 +  end
 +
 +  always_ff @(posedge clk) begin
-+    if (!hclk_running) begin
-+      hclk_phase <= 1'b0;
-+    end else begin
-+      hclk_phase <= ~hclk_phase;
-+    end
++    hclk_phase_n <= ~(hclk_running & hclk_phase_n);
 +  end
++
++  assign hclk_phase = ~hclk_phase_n;
 +
 +  always_ff @(posedge clk or negedge core_rst_n) begin
 +    if (!core_rst_n) begin
