@@ -164,14 +164,14 @@ equiv-respin: $(EQUIV_DIR)/reference_respin.v $(NETLIST_B)
 	$(PYTHON) $(EQUIV_TOOLS)/netlist_copy.py $(EQUIV_RESPIN_NETLIST) $(EQUIV_DIR)/respin.v --remove-port scan_out
 	$(call equiv_job,respin,equiv/reference_respin.v,equiv/respin.v,$(EQUIV_SCAN_CONSTANTS),,$(EQUIV_RESPIN_HINTS))
 
-# The first spare gate that reads refresh reads hclk_phase instead. Whether it feeds the read data
+# The first spare gate that reads refresh reads hclk_phase_n instead. Whether it feeds the read data
 # or the next REFRESH, ahb_hrdata[16] shows it on a STATUS read a few cycles after the reset.
 RESPIN_SELFTEST_EXPECT := --expect difference --port 'ahb_hrdata[16]'
 
 equiv-respin-selftest: $(EQUIV_DIR)/reference_respin.v $(NETLIST_B)
 	@test -f $(EQUIV_RESPIN_NETLIST) || { echo "equiv: no patched netlist $(EQUIV_RESPIN_NETLIST), run make respin"; exit 1; }
 	$(PYTHON) $(EQUIV_TOOLS)/netlist_copy.py $(EQUIV_RESPIN_NETLIST) $(EQUIV_DIR)/respin_selftest.v \
-	    --remove-port scan_out --move-input refresh hclk_phase
+	    --remove-port scan_out --move-input refresh hclk_phase_n
 	$(call equiv_job,respin_selftest,equiv/reference_respin.v,equiv/respin_selftest.v,$(EQUIV_SCAN_CONSTANTS),$(RESPIN_SELFTEST_EXPECT),$(EQUIV_RESPIN_HINTS))
 
 .PHONY: equiv equiv-synth equiv-layout equiv-layout-netlist equiv-selftest equiv-synth-b equiv-respin \
