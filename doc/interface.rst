@@ -229,16 +229,19 @@ a period after a rising edge of their clock.
        and the bad-block table keep their contents.
    * - ``rst_n`` release
      -
-     - CS# must be high, and SCK must have no rising edge, from 30 ns before ``rst_n``
-       rises until 30 ns after. The core then clears all three buffers to FFh in
+     - CS# must be high, and SCK must have no rising edge, from the rise of ``rst_n``
+       until 40 ns after it. The core then clears all three buffers to FFh in
        parallel and reports OIP = 1 until the clear is done, at most 600 clk cycles
        after the release. Until then CONT follows ``TRIM_CONFIG[0]``.
    * - ``hrst_n`` low
      - 4 hclk cycles (80 ns)
-     - The AHB interface is reset at once: ``ahb_hreadyout`` = 1, ``ahb_hresp`` = 0,
-       ``ahb_hrdata`` = 0, transfers ignored. New array commands are held back and a
-       remap already in progress finishes with the table as it was. Then, on one hclk
-       edge between the second and the fourth after the fall, ``CONTROL``,
+     - The AHB interface is reset at once: ``ahb_hreadyout`` = 1, ``ahb_hresp`` = 0 and
+       ``ahb_hrdata`` = 0, so a read whose data phase is open returns 0. A write whose
+       data phase is open when ``hrst_n`` falls is taken on the hclk edge that ends that
+       data phase, as without the reset. Every transfer whose address phase is sampled
+       on a later hclk edge is ignored, up to the release. New array commands are held
+       back and a remap already in progress finishes with the table as it was. Then, on
+       one hclk edge between the second and the fourth after the fall, ``CONTROL``,
        ``TRIM_ID`` and ``TRIM_CONFIG`` go to 0, ``ECC_THRESHOLD`` to 14 and the valid
        bit of every table entry to 0. The bad-block and spare-block fields keep their
        contents. From then the core is busy because ``CONTROL.READY`` is 0, and CONT
@@ -376,7 +379,8 @@ A + D + kE to A + D + kE + E - 1.
      - 1, ignored
      - 1 / 1 / 1
      - out: ``TRIM_ID`` bytes [7:0], [15:8], [23:16], repeated
-     - Served by the SCK side, busy or not.
+     - Served by the SCK side, busy or not. A ``TRIM_ID`` write shows in every byte of a
+       Read ID whose first edge is tSTATUS or more after the write's data phase.
    * - 06h
      - Write Enable
      - 0
@@ -636,18 +640,21 @@ CONT = 1 every wrap of the column counter (after 4,351, 4,359 or 8,191) is a pag
 When the next page is ready, the stream continues with column 0 of that page on the
 next launch edge without a gap, and the core then fetches the page after it. One page
 is prefetched at a time. A page is ready at the latest 1,250 clk cycles after its last
-array beat.
+array beat with LANES 2 and 3, and 3,000 with LANES = 1.
 
 - The wrap edge is the edge that would launch column 0 of the next page. The next page
-  is switched to when its last array beat came at least 1,250 clk cycles plus 8 SCK
-  periods before the wrap edge. It is a miss when its last array beat has not come by
-  the wrap edge. Between the two, the outcome is free.
+  is switched to when its last array beat came at least 1,250 clk cycles (3,000 with
+  LANES = 1) plus 8 SCK periods before the wrap edge. It is a miss when its last array
+  beat has not come by the wrap edge. Between the two, the outcome is free.
+- The edge that addresses column 0 comes two edges before the wrap edge. A CS# rise
+  after it and before the wrap edge may leave either page as HOST, and ECCS counts the
+  page left as HOST.
 - If the next page is not ready at the wrap, every later byte of the command is FFh,
   the HOST buffer stays as it is, and CRNR is set.
 - The continuous read ends at the first CS# rise after its Read From Cache has passed
   its busy test edge, or when the core executes FFh, 13h, 10h, D8h, 02h or 84h. A page
   prefetched and not yet switched to is then dropped. Its array read still runs to the
-  end.
+  end. A Read From Cache that is not served does not end it.
 - A later Read From Cache, without a new 13h, streams the HOST page and meets a miss at
   its wrap (FFh and CRNR) when its first edge comes at least tSTATUS after the CS# rise
   or the last edge of the command that ended the continuous read. Before that, the
@@ -691,8 +698,9 @@ Operations
      - Sequence
    * - Read (op 0)
      - One command, then exactly 2,176 beats on ``arr_rd_*``. The block can take one
-       beat a cycle, and may hold ``arr_rd_ready`` low while corrections use the
-       buffer.
+       beat a cycle. It may hold ``arr_rd_ready`` low while corrections or the ECC record
+       use the buffer, and with LANES = 1 while the lane still holds an earlier
+       codeword.
    * - Program (op 1)
      - One command, then exactly 2,176 beats on ``arr_wr_*``, then one response.
    * - Erase (op 2)
@@ -795,13 +803,15 @@ sequencer must write every entry that it validates as a whole word, because the 
 fields of an entry are undefined until written. ``rst_n`` resets ``ECC_SECTORS``,
 ``LANE_CYCLES`` and the core fields of ``STATUS``, which are core state, and nothing
 else on this port. ``STATUS`` and ``ECC_SECTORS`` follow the core with a lag of at most
-2 hclk cycles. After a write to ``LANE_CYCLES``, every read whose address phase is 3 or
-more hclk cycles after that write's data phase returns the cleared value or a later
-figure.
+2 hclk cycles. ``STATUS[8]`` is ``CONTROL.READY`` itself, without that lag. After a write
+to ``LANE_CYCLES``, every read whose address phase is 3 or more hclk cycles after that
+write's data phase returns the cleared value or a later figure.
 
 Lane time is counted per codeword from the cycle the solver takes the syndromes to the
-cycle the lane's last correction has been written, or to the uncorrectable verdict. Its
-limit is 1,150 clk cycles.
+cycle the lane's last correction has been written, or to the uncorrectable verdict. With
+LANES 2 and 3 its limit is 1,150 clk cycles. With LANES = 1 the solver can take a
+codeword's syndromes while the Chien search still serves the codeword before it, and the
+count runs on while the result waits, so the figure includes that wait and can saturate.
 
 Requests that meet
 ------------------
@@ -817,7 +827,9 @@ Requests that meet
        The entry changes on clk edge A + 2, where the data phase ends. The command uses
        the whole old entry when ``arr_cmd_valid`` first rises for it on or before
        A + 2, and the whole new entry otherwise. A command that would have risen on
-       A + 3 or A + 4 is held back and rises on A + 5 or later.
+       A + 3 or A + 4 is held back and rises on A + 5 or later. Every table write holds
+       commands back this way, whichever entry it writes. Writes to other registers hold
+       nothing back.
    * - ``hrst_n`` falls while an array command is being remapped
      - The remap finishes with the table as it was and the command is sent with that
        row. The table is cleared afterwards. A command that had not yet entered the
@@ -830,10 +842,10 @@ Requests that meet
        new or undefined data at a column being written.
    * - Two 02h in a row, or 02h right after a continuous read
      - 02h takes a cleared FREE buffer as the new HOST. A buffer takes 520 clk cycles to
-       clear after it is freed. A 02h must start at least 5.2 us after the previous 02h
-       and after the CS# rise that ends a continuous read. If no cleared buffer is
-       ready, the core waits for one, and bytes that overflow the 16-entry load queue
-       meanwhile are dropped.
+       clear after it is freed. A 02h must start at least 5.2 us after the CS# rise that
+       ends the previous 02h, and at least 5.2 us after the CS# rise that ends a
+       continuous read. If no cleared buffer is ready, the core waits for one, and bytes
+       that overflow the 16-entry load queue meanwhile are dropped.
    * - A command while busy
      - See Busy handling.
    * - Continuous-read wrap with the next page not ready
@@ -855,7 +867,11 @@ Requests that meet
        soon as tSTATUS has passed after the CS# rise.
    * - Get Feature while the core updates status
      - Every byte shows one state that the core held, before or after the update, never
-       a mix of the two. Within tSTATUS of an update either may be shown.
+       a mix of the two. A byte shows the update when the update came tSTATUS or more
+       before the command's first edge, or when three SCK edges of the command fall
+       between 110 ns after the update and the byte's launch edge, as long as no later
+       update is in progress at those edges. Otherwise it may show the state before the
+       update.
    * - Commands faster than the core takes them
      - The command queue holds 4 entries, and the core takes one every 2 clk cycles,
        busy or not, while no Program Load entry is waiting. At the closest spacing that

@@ -575,9 +575,11 @@ reset nets whenever it was allowed to.
 Status bridge
 ~~~~~~~~~~~~~
 
-All status fields cross together as one 40-bit word (OIP, WEL, E_FAIL, P_FAIL, ECCS,
-CONT, ``host_buffer``, ``next_buffer``, ``next_ready``, ``done_count``, ``id_bytes``),
-so every snapshot on the SCK side is a state that the core held. When the fields differ
+The status fields cross together as one 16-bit word (OIP, WEL, E_FAIL, P_FAIL, ECCS,
+CONT, ``host_buffer``, ``next_buffer``, ``next_ready``, ``done_count``), so every
+snapshot on the SCK side is a state that the core held. The ID bytes cross the same way
+in a second bridge of their own (``u_id_bytes``), which only a ``TRIM_ID`` write updates.
+In each bridge, when the fields differ
 from the held register, the core side flips a begin toggle, loads the held register two
 cycles later and flips an end toggle two cycles after that. An update takes 8 cycles
 from its begin flip to the next possible one, and a change that comes during an update
@@ -593,6 +595,19 @@ value. With the 10 ns bound it reaches the SCK synchronizer within 110 ns. The S
 then needs three edges (two synchronizer stages and the snapshot register), so a byte
 launched on the fourth edge of a command whose first edge came after that shows the
 change.
+
+The ID bytes are loaded from their snapshot register's input, the value that it takes on
+the same edge, so they need one edge less. A Read ID byte launched on the third edge of
+its command shows a ``TRIM_ID`` held, with the end toggle flipped, before the command's
+first edge. The x8 Read ID launches its first byte on that edge (opcode on edge 1,
+address byte on edge 2, D = 1). Because only ``TRIM_ID`` writes update the ID bridge, no
+other status update in progress at the first edges holds the ID bytes back. Every other
+field comes from the main snapshot register.
+
+In the main bridge a later update can hold a field back. If SCK was stopped while one
+update was held and a second one is in progress (toggles unequal) at the edges that would
+take the snapshot, the snapshot keeps its state from before both, and the byte shows
+neither until an edge finds the toggles equal again, at most 40 ns of core time later.
 
 SCK busy flag (review cases R3 and R15)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -680,8 +695,10 @@ Resets
 Each reset alone
 ~~~~~~~~~~~~~~~~
 
-- ``rst_n`` resets the core (clk domain) through ``reset_sync``, and the persistent SCK
-  state directly. The SCK side is forced busy and takes no command, and the array port
+- ``rst_n`` resets the core (clk domain) and the persistent SCK state through the core
+  reset synchronizer (``u_core_reset``), which asserts at once and releases on the
+  second clk edge after ``rst_n`` rises. In test mode ``rst_n`` drives the reset
+  directly. The SCK side is forced busy and takes no command, and the array port
   drives no valid and no ready. After release the core clears all three buffers in
   parallel (512 cycles) with OIP = 1. CONT follows ``TRIM_CONFIG[0]`` during the clear
   and whenever ``CONTROL.READY`` is 0. The register file and the table are not touched,
@@ -693,12 +710,19 @@ Each reset alone
   power-up until written. The core keeps its buffers and status, finishes any array
   operation in progress, and is busy until the sequencer sets ``CONTROL.READY`` again.
   Meanwhile CONT follows ``TRIM_CONFIG[0]``. A continuous read in progress starts no
-  new prefetch, so it misses at the first wrap that finds no page ready.
+  new prefetch while ``CONTROL.READY`` is 0, so it misses at the first wrap that finds
+  no page ready.
 - ``host_cs_n`` high resets the per-command SCK state and ends the command. Nothing else
   is reset.
 
-``rst_n`` is released only while CS# is high and SCK is idle, because the persistent SCK
-flops are released directly by it. The interface note gives the 30 ns before and after.
+The persistent SCK flops are released by the synchronizer's output, which has no timing
+relation to sck, so CS# must be high and SCK idle around that release. ``rst_n`` changes
+within 4 ns after a clk edge, so the second clk edge that samples it high comes 16 to
+20 ns after it rises. The release then reaches the SCK flops within the 10 ns bound of
+the clk to sck crossing paths, 16 to 30 ns after the rise. The interface note asks for
+CS# high and no SCK edge from the rise of ``rst_n`` until 40 ns after it. With SCK
+insertion of at most 3.5 ns, every SCK edge then reaches the flops at least 12.5 ns
+before the earliest release or 10 ns after the latest.
 
 The clear under hrst_n (review case R14)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -727,6 +751,20 @@ The synchronizer and ``fabric_clear`` have no reset, so that ``rst_n`` alone nev
 like a fabric reset and a power-up with both resets low still clears the table. While
 ``rst_n`` is low no request is in the remap, so the clear goes ahead within the same
 bound.
+
+An hclk register that feeds the clk domain takes the fabric reset only on an hclk edge,
+never asynchronously. An asynchronous clear of ``table_write`` would change ``req_ready``
+of the remap in the middle of a clk cycle, and the flops of ``page_ctrl`` and
+``bbt_remap`` that it steers could each resolve it differently. The data-phase registers
+of ``ahb_slave`` (``data_write``, ``data_word``, ``data_byte_enable``) are therefore
+cleared synchronously, on the first hclk edge that sees the fabric reset low. A write
+whose data phase is open when ``hrst_n`` falls lands on that edge as without the reset,
+and the clear above then acts on its entry or register as on any other. Transfers whose
+address phase is sampled while the fabric reset is asserted are ignored. ``ahb_hrdata``
+keeps its asynchronous reset, because it feeds only the port, so a read whose data phase
+is open returns 0. The only asynchronous path of the fabric reset into the clk domain is
+its two-flop synchronizer in ``bbt_remap``. The layout check that holds the design to
+this is described in the Sambre-SNC verification plan, section Fabric reset check.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -815,7 +853,7 @@ Throughput
      - at most 16
    * - Last correction written, 16 read-modify-writes at one every 2 cycles
      - at most 36
-   * - Lane time per codeword (limit 1,150)
+   * - Lane time per codeword with LANES 2 and 3 (limit 1,150)
      - at most 1,148
    * - Host streaming one page, x8 at 50 MHz (4,352 x 20 ns)
      - 8,704
@@ -846,8 +884,19 @@ of the clk rate (7,444 cycles a page) before the host sees a miss. A stream that
 right after the 13h at a column above about 2,660 reaches its first wrap before page
 P + 1 can be ready.
 
-With LANES = 1 the four codewords share one lane and a page is READY about 2,970 cycles
-after its last beat, still within the streaming time.
+With LANES = 1 the four codewords share one lane, and the limit of 1,150 does not apply.
+The solver takes a codeword's syndromes while the Chien search still serves the codeword
+before it, and the lane time runs on while the result waits, so ``LANE_CYCLES`` includes
+that wait and can saturate. While the solver holds codeword 1, the lane cannot take
+codeword 2's syndromes, and ``fill_path`` holds ``arr_rd_ready`` low for about 38 cycles
+near beat 1,590. The Chien search serves one codeword at a time, 1,059 cycles each with
+its take and verdict, and the solver and the correction writes of a codeword overlap the
+searches of its neighbours. Each codeword is therefore done at most 1,150 cycles after
+the one before it. The lane takes codeword 0 at beat 528, so with the array at a beat a
+cycle codeword 3 is done by 528 + 4 x 1,150 = 5,128, which is 2,952 cycles after the
+last beat at 2,176. With the record writes and the status bridge the page is ready about
+2,970 cycles after its last beat, inside the 3,000 cycles of the interface note and still
+within the streaming time. Array stalls only spread the codewords further apart.
 
 Timing budgets
 --------------
@@ -1239,7 +1288,8 @@ Test and spare cells
   them. Its data input stays tied low until an ECO uses it.
 - The two groups nearest the middle of the AHB pins are the exception. Their flops are on
   the ungated clk tree, the core reset and a clk chain, for the respin's REFRESH register
-  and its phase flop. The AHB logic around them is on hclk and gated clocks.
+  and ``hclk_phase_n``. The AHB logic around them is on hclk and gated clocks, and
+  ``hclk_running`` takes a spare flop of that hclk logic.
 
 Metal-only respin
 -----------------
@@ -1264,11 +1314,16 @@ own sign-off under the same limits.
    ``STATUS`` read decode is reused.
 
    A clk register sees the address phase of the read on two clk edges, and only the second
-   is an hclk edge that loads ``ahb_hrdata``. A clear on the first would lose the bit, so a
-   second clk spare, ``hclk_phase``, toggles on every clk edge and is cleared by the fabric
-   reset, which releases on an hclk edge. It is high in the clk cycles that end on an hclk
-   edge, and the read clears REFRESH only there. The read decode therefore has 20 ns to
-   REFRESH, which the respin's constraints must state as two clk cycles from the AHB inputs.
+   is an hclk edge that loads ``ahb_hrdata``. A clear on the first would lose the bit, so
+   the read clears REFRESH only where ``hclk_phase`` is high. An hclk spare,
+   ``hclk_running``, takes the fabric reset on every hclk edge, so it changes only just
+   after hclk edges. A second clk spare, ``hclk_phase_n``, holds the inverse of the phase:
+   it takes the NAND of ``hclk_running`` and itself, so it toggles on every clk edge while
+   ``hclk_running`` is high and is held high otherwise. ``hclk_phase`` is then high in the
+   clk cycles that end on an hclk edge. Neither register takes the fabric reset
+   asynchronously, so the reset reaches the clk domain only as a path from an hclk
+   register. The read decode therefore has 20 ns to REFRESH, which the respin's
+   constraints must state as two clk cycles from the AHB inputs.
 
 The two revisions differ only in the following. Everything else in this specification holds
 for both.
@@ -1291,7 +1346,7 @@ for both.
      - REFRESH
    * - Spare flops in use
      - none
-     - ``refresh`` and ``hclk_phase``
+     - ``refresh``, ``hclk_phase_n`` and ``hclk_running``
 
 .. list-table:: ``STATUS[16]`` REFRESH in revision B
    :header-rows: 1
@@ -1312,6 +1367,9 @@ for both.
    * - ``rst_n``
      - Cleared.
    * - ``hrst_n``
-     - No change. ``hclk_phase`` restarts with the fabric reset.
+     - No change. A ``STATUS`` read whose address phase is sampled on the first hclk edge
+       after ``hrst_n`` falls still clears it and returns 0, and later reads clear nothing
+       until ``hclk_phase`` restarts after the release. An AHB-Lite master issues no
+       transfer while its own reset is asserted.
 
 Each change is proven equivalent to the changed RTL and signed off again.

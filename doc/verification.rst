@@ -49,7 +49,8 @@ that the command takes, so a new case joins the run whose subject it shares.
      - Both resets at their minimum from six random states.
    * - ``+test=crossings +seed=5``
      - SCK phase and CS# swept against clk, resets right after commands, polls with SCK
-       stopped, commands while busy, continuous reads ended by FFh and by cut reads.
+       stopped, commands while busy, continuous reads ended by FFh and by cut reads, and
+       octal Read IDs tSTATUS after TRIM_ID writes made with SCK stopped.
    * - ``+test=review``
      - Review cases R1, R2, R3, R6, R7 and R16, and the wrap from row 1FFFFh to row 0.
 
@@ -70,7 +71,7 @@ line is ``PASS``.
    * - ``bch_encoder_tb``
      - The encoder's parity on vectors from the model.
    * - ``host_if_tb``
-     - The SCK side and its crossings.
+     - The SCK side and its crossings, with torn samples of both status bridges.
    * - ``core_page_read_tb``, ``core_program_tb``
      - Page reads and programs through the core's datapath.
    * - ``core_page_ctrl_tb``
@@ -186,6 +187,34 @@ passes.
      - Bit 0 of the page-done Gray copy held at 0.
      - ``make equiv-mutant-selftest``: different at ``pulse``.
 
+Fabric reset check
+------------------
+
+The fabric reset may enter the clk domain asynchronously only through its two-flop
+synchronizer in ``bbt_remap`` (Sambre-SNC specification, section The clear under hrst_n).
+The check is a timing check of every path from ``hrst_n`` through the reset pins that it
+reaches and their reset-to-Q arcs, with ``hrst_n`` at its input delays against hclk. It
+is made by the project's own script (``make fabric-reset-check``) at the slow and the
+fast corner with preset and clear arcs enabled (``sta_preset_clear_arcs_enabled``), which
+sign-off leaves off. It fails if such a path reaches a clk register other than the first
+stage of that synchronizer, or any SCK register, or if a path into an hclk register
+misses setup or hold. With the arcs off, ``hrst_n`` must reach no data pin at all. The
+hclk registers that the fabric reset also clears through their own reset pins are
+reported only. The check is part of ``make checks`` and ``make checks-b``, ``make ci`` runs
+it on both layouts, and ``make checks-test`` runs it on a good test layout and on a bad one
+whose data-phase flop takes the reset on its reset pin.
+
+SRAM pin slew check
+-------------------
+
+Sign-off waives the 0.04 ns slew limit of the SRAM address and mask pins, which no kit cell
+meets, and then holds them to the constraints' design-wide 1.5 ns, because the timer takes a
+slew limit on the design, clocks and ports only. The layout holds these 192 pins to the
+macro's own ``default_max_transition`` (0.5 ns) through its copy of the macro Liberty, and
+``make sram-pin-slew`` measures them at the slow corner against the value that it reads from
+the kit's macro Liberty. It is part of ``make checks``, and ``make checks-test`` runs it on a
+one-macro layout with a driver beside each pin and on one with a single weak driver far away.
+
 Revision B
 ----------
 
@@ -282,7 +311,8 @@ that carries logic.
      - one bit of the count left out of the decode
      - ``+test=review``
    * - ``revb_phase_inverted``, ``revb_phase_stuck``, ``revb_phase_core_reset``
-     - ``hclk_phase`` reset to 1, never toggling, or on the core reset
+     - ``hclk_phase`` inverted, held at 1 (``hclk_phase_n`` following ``hclk_running``
+       alone), or ``hclk_running`` taken from the core reset
      - ``+test=review``
    * - ``revb_clear_any_phase``, ``revb_clear_wins``
      - the clear without ``hclk_phase``, or ahead of the set
@@ -299,7 +329,9 @@ In our run (run record "Revision B bench") the sign-off groups passed on revisio
 base's figures: 12 of 12 runs, lines 99.87%, branches 98.38%, 29 of 30 and 20 of 20 mutants,
 with the same survivor 27. All twelve runs passed with the clear check, which saw 12,842 enabled
 clears in ``+test=review``, 2 of them in a cycle with a set, and 4,061 in the other runs. Every
-mutant above failed its run, and the check failed on the broken copy with both messages.
+mutant of that run failed, and the check failed on the broken copy with both messages. That run
+was made on the earlier form of ``hclk_phase``, a clk flop cleared by the fabric reset. The
+present patch and its ``hclk_phase`` mutants have no recorded run yet.
 
 Open points
 -----------
@@ -321,3 +353,6 @@ Open points
   ``+test=review``.
 - After scan shift without an ``hrst_n`` reset, ``hclk_phase`` can be wrong (run record "Respin
   dry run"). No run covers that case.
+- A ``STATUS`` read whose address phase is sampled on the first hclk edge after ``hrst_n``
+  falls clears REFRESH and returns 0 (Sambre-SNC specification, section Metal-only respin). No
+  run reads ``STATUS`` then.

@@ -9,7 +9,7 @@ module host_if (
 
   // CORE CLOCK, RESETS AND TEST
   input  logic        clk,
-  input  logic        rst_n,             // raw, for the SCK side
+  input  logic        rst_n,             // core reset synchronizer output, for the SCK side
   input  logic        clk_rst_n,         // synchronized to clk
   input  logic        test_mode,
 
