@@ -53,6 +53,46 @@ proc net_pins {net} {
     return [lsort $names]
 }
 
+# CLOCK PINS
+# Sign-off holds the slew at every register clock pin to 150 ps at the typical corner, which this
+# session does not load. At the slow corner these pins read 1.5 to 2.1 times their typical slew,
+# so every clock net with a register pin above 0.19 ns here gets its driver one size up, and so
+# does the driver ahead of it where that driver's input is above the same slew.
+set clock_pin_limit 0.19
+proc clock_pin_drivers {limit} {
+    set drivers [dict create]
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $limit} continue
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1} continue
+        set cell [get_cells -of_objects $driver]
+        dict set drivers [get_full_name $cell] $cell
+        foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+            set input_slew [get_property $input slew_max]
+            if {$input_slew eq "" || $input_slew <= $limit} continue
+            set upstream [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+            if {[llength $upstream] != 1} continue
+            set upstream_cell [get_cells -of_objects $upstream]
+            dict set drivers [get_full_name $upstream_cell] $upstream_cell
+        }
+    }
+    return $drivers
+}
+
+proc upsize {name cell} {
+    set master [get_property $cell ref_name]
+    if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_(\d+)$} $master -> family size]} { return "" }
+    set best ""
+    foreach lib_cell [get_lib_cells ${family}_*] {
+        if {![regexp "^${family}_(\\d+)\$" [get_name $lib_cell] -> other]} continue
+        if {$other > $size && ($best eq "" || $other < $best)} { set best $other }
+    }
+    if {$best eq ""} { return "" }
+    if {[catch {replace_cell $cell ${family}_$best} message]} { return "" }
+    return "$name $master ${family}_$best"
+}
+
 remove_fillers
 
 # REPAIR ROUNDS
@@ -67,8 +107,12 @@ for {set round 1} {$round <= 6} {incr round} {
     set cs_loads [get_pins -of_objects [get_nets host_cs_n] -filter "direction == input"]
     set cs_buffered [expr {[llength $cs_loads] == 1
         && [get_property [get_lib_cells -of_objects [get_cells -of_objects $cs_loads]] is_buffer]}]
+    set clock_drivers [clock_pin_drivers $clock_pin_limit]
+    set stream [open $report a]
+    puts $stream "clock drivers with register pins over $clock_pin_limit ns: [dict size $clock_drivers]"
+    close $stream
     if {$cs_buffered && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0
-            && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} break
+            && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && ![dict size $clock_drivers]} break
 
     array unset old_master
     array unset old_location
@@ -88,6 +132,14 @@ for {set round 1} {$round <= 6} {incr round} {
     # Legalization after the tree and global routing moves flops by a few sites, which can give a
     # spare flop other nearest neighbours than it had when the tree was built.
     if {$round == 1} { source [file join [file dirname [info script]] spare_connect.tcl] }
+
+    # Clock drivers, one size up
+    set stream [open $report a]
+    dict for {name cell} $clock_drivers {
+        set change [upsize $name $cell]
+        puts $stream [expr {$change eq "" ? "$name: kept, no larger cell or not to be touched" : "upsized $change"}]
+    }
+    close $stream
 
     # CS# input buffer
     # host_cs_n drives the kept CS# clear delay directly, so the flow's port buffering passed it
