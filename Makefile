@@ -19,7 +19,7 @@ include tools/views.mk
 include scripts/checks.mk
 include scripts/xor.mk
 
-.PHONY: all synth-b-eco ci check-model check-cases unit bench-bad bench-bad-b refresh-check-test bench bench-b design-b-check early floorplan-check \
+.PHONY: all synth-b-eco ci check-model check-cases unit bench-bad bench-bad-b refresh-check-test refresh-reset-test bench bench-b design-b-check early floorplan-check \
     floorplan-check-test route-gate route-gate-b checks-b fabric-reset-check-b signoff clean
 
 all: eco respin layout-picture routed-picture
@@ -87,6 +87,19 @@ bench-bad-b:
 refresh-check-test:
 	VERILATOR=$(VERILATOR) sh tests/refresh_check/run_test.sh $(abspath $(BUILD))/refresh_check
 
+# Revision B's REFRESH through hrst_n with STATUS reads while the fabric is in reset, on revision B's
+# RTL. make bench-bad-b runs it on the copy whose hclk_running takes the core reset, which must fail.
+REFRESH_RESET_DIR = $(abspath $(BUILD))/unit/refresh_reset
+
+refresh-reset-test: $(REVISION_B_DIR)/rtl.stamp
+	rm -rf $(REFRESH_RESET_DIR)
+	mkdir -p $(REFRESH_RESET_DIR)
+	sed 's#^rtl/#$(REVISION_B_DIR)/rtl/#' tests/unit/refresh_reset_tb.f > $(REFRESH_RESET_DIR)/files.f
+	$(VERILATOR) --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps --top refresh_reset_tb -Mdir $(REFRESH_RESET_DIR)/obj \
+	    -f $(REFRESH_RESET_DIR)/files.f > $(REFRESH_RESET_DIR)/build.log 2>&1
+	$(REFRESH_RESET_DIR)/obj/Vrefresh_reset_tb > $(REFRESH_RESET_DIR)/run.log 2>&1; status=$$?; tail -3 $(REFRESH_RESET_DIR)/run.log; \
+	    test $$status -eq 0 && grep -q '^PASS' $(REFRESH_RESET_DIR)/run.log
+
 # SIGN-OFF GROUPS
 bench:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
@@ -140,7 +153,7 @@ fabric-reset-check-b: respin
 	$(MAKE) fabric-reset-check CHECKS_DEF=$(RESPIN_DIR)/respin.def CHECKS_DIR=$(abspath $(BUILD)/checks_b)
 
 # CONTINUOUS INTEGRATION
-ci: check-model check-cases unit bench-bad bench-bad-b refresh-check-test checks-test floorplan-check-test xcheck bench bench-b equiv-mutants place early floorplan-check \
+ci: check-model check-cases unit bench-bad bench-bad-b refresh-check-test refresh-reset-test checks-test floorplan-check-test xcheck bench bench-b equiv-mutants place early floorplan-check \
     eco xor-test route-gate checks equiv equiv-selftest respin route-gate-b fabric-reset-check-b views-compare-selftest views-compare-selftest-b xor equiv-synth-b equiv-respin equiv-respin-selftest
 
 # FULL SIGN-OFF

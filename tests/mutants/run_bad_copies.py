@@ -44,7 +44,7 @@ CASES_B = [
     ("revb_phase_stuck", "top", "+test=review", "REFRESH 1 expected"),
     ("revb_clear_any_phase", "top", "+test=review", "REFRESH 1 expected"),
     ("revb_clear_wins", "top", "+test=review", "of the back-to-back STATUS reads returned REFRESH, expected 1"),
-    ("revb_phase_core_reset", "top", "+test=review", "count 14 under threshold 20"),
+    ("revb_phase_core_reset", "refresh_reset_tb", "", "after STATUS reads during hrst_n"),
     ("revb_refresh_fabric_reset", "top", "+test=review", "REFRESH after hrst_n"),
     ("revb_refresh_reset_lost", "top", "+test=review", "REFRESH after rst_n"),
     ("revb_phase_inverted", "top+check", "+test=review", "refresh clear check: clear enabled in a clk cycle that ends on a falling hclk edge"),
