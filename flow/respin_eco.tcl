@@ -138,13 +138,20 @@ proc ungated_clock {port inst} {
     return [expr {[clock_port [[$inst findITerm CLK] getNet]] eq $port}]
 }
 
-# The base net of a list that has a pin nearest to a point
+# The base net of a list that has a pin nearest to a point. A port's own net reaches logic only
+# through the port's buffer, so it is taken only when the list offers no other net.
 proc nearest_net {names point} {
     set best ""
     set best_distance ""
+    set nets {}
     foreach name $names {
         set net [$::block findNet $name]
         if {$net eq "NULL"} { utl::error FLW 40 "plan names net $name, which the layout lacks" }
+        lappend nets $net
+    }
+    set inside [lmap net $nets { if {[llength [$net getBTerms]]} continue; set net }]
+    if {[llength $inside]} { set nets $inside }
+    foreach net $nets {
         foreach inst_point [net_points $net] {
             set gap [distance $inst_point $point]
             if {$best eq "" || $gap < $best_distance} {
@@ -153,7 +160,7 @@ proc nearest_net {names point} {
             }
         }
     }
-    if {$best eq ""} { set best [$::block findNet [lindex $names 0]] }
+    if {$best eq ""} { set best [lindex $nets 0] }
     return $best
 }
 
