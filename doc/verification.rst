@@ -78,6 +78,10 @@ line is ``PASS``.
      - ``page_ctrl`` with the core's datapath and real lanes: commands while busy,
        continuous reads, cancels, the fabric reset, program and erase, and the buffer roles
        (see Buffer roles).
+   * - ``refresh_reset_tb`` (``make refresh-reset-test``)
+     - Revision B's REFRESH through ``hrst_n``: set, then three STATUS reads while the fabric
+       is in reset, then it must still read 1 after the release and clear on that read. It
+       runs on revision B's RTL, not in ``make unit``.
    * - ``ahb_tb``, ``ahb_sram_model_tb``
      - The AHB-Lite slave and the table, and the SRAM simulation model.
 
@@ -310,10 +314,13 @@ that carries logic.
    * - ``revb_count_bit1`` to ``revb_count_bit4``
      - one bit of the count left out of the decode
      - ``+test=review``
-   * - ``revb_phase_inverted``, ``revb_phase_stuck``, ``revb_phase_core_reset``
-     - ``hclk_phase`` inverted, held at 1 (``hclk_phase_n`` following ``hclk_running``
-       alone), or ``hclk_running`` taken from the core reset
+   * - ``revb_phase_inverted``, ``revb_phase_stuck``
+     - ``hclk_phase`` inverted, or held at 1 (``hclk_phase_n`` following ``hclk_running``
+       alone)
      - ``+test=review``
+   * - ``revb_phase_core_reset``
+     - ``hclk_running`` taken from the core reset
+     - ``refresh_reset_tb``
    * - ``revb_clear_any_phase``, ``revb_clear_wins``
      - the clear without ``hclk_phase``, or ahead of the set
      - ``+test=review``
@@ -325,13 +332,10 @@ The clear check is also run on ``revb_phase_inverted``, where it must fail with 
 in a clk cycle that ends on a falling hclk edge" and with "AHB inputs changed at the clk edge
 before the clear".
 
-In our run (run record "Revision B bench") the sign-off groups passed on revision B with the
-base's figures: 12 of 12 runs, lines 99.87%, branches 98.38%, 29 of 30 and 20 of 20 mutants,
-with the same survivor 27. All twelve runs passed with the clear check, which saw 12,842 enabled
-clears in ``+test=review``, 2 of them in a cycle with a set, and 4,061 in the other runs. Every
-mutant of that run failed, and the check failed on the broken copy with both messages. That run
-was made on the earlier form of ``hclk_phase``, a clk flop cleared by the fabric reset. The
-present patch and its ``hclk_phase`` mutants have no recorded run yet.
+In release 1.0.1's run (run record "Revision B bench") the sign-off groups passed on revision B
+with the base's figures: 12 of 12 runs, lines 99.87%, branches 98.38%, 29 of 30 and 20 of 20
+mutants, with the same survivor 27, and every mutant of ``make bench-bad-b`` failed. The present
+patch and its mutants ran in the run record "Repairs of release 1.1".
 
 Open points
 -----------
@@ -354,5 +358,6 @@ Open points
 - After scan shift without an ``hrst_n`` reset, ``hclk_phase`` can be wrong (run record "Respin
   dry run"). No run covers that case.
 - A ``STATUS`` read whose address phase is sampled on the first hclk edge after ``hrst_n``
-  falls clears REFRESH and returns 0 (Sambre-SNC specification, section Metal-only respin). No
-  run reads ``STATUS`` then.
+  falls clears REFRESH and returns 0 (Sambre-SNC specification, section Metal-only respin).
+  ``refresh_reset_tb`` reads from the third hclk edge after the fall on, so no run reads on
+  the first.

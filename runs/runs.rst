@@ -265,3 +265,36 @@ column gives the title of the run's record in this folder.
      - 0
      - 827,476 um2 of cells
      - Both sign-offs from make signoff on a clean checkout, release 1.0.1
+   * - release 1.0.1 layout rebuilt from ``db8e198`` (8 threads), own checks of release 1.1 on it
+     - ECO result
+     - fabric reset: 91 clk registers through the reset arcs, hclk -2.869 at ss
+     - -
+     - -
+     - 0
+     - SRAM pins: 137 of 192 over 0.5 ns at ss, worst 1.011 ns
+     - Repairs of release 1.1
+   * - release 1.1 base, first ECO result (``2940a24``, 8 threads)
+     - slack, electrical, clocks subsets
+     - +0.138 / 0
+     - +0.102
+     - 18,782
+     - 0
+     - clocks failed: 4 register clock pins at 152.8 ps at tt
+     - Repairs of release 1.1
+   * - release 1.1 base with the clock-pin repair (``423cdd4``), whole sign-off with ``--record``
+     - whole sign-off, SIGNOFF OPEN (die-area goal only)
+     - +0.133 (shift) and +0.805 (func) / 0
+     - +0.080
+     - 18,782
+     - 0
+     - 814,872 um2 of cells
+     - Repairs of release 1.1
+
+   * - release 1.1 revision B on the new base (``e7e24b4``), whole sign-off with ``--record``
+     - whole sign-off, SIGNOFF OPEN (die-area goal only)
+     - +0.126 (shift) and +0.636 (func) / 0
+     - +0.080
+     - -
+     - 0
+     - 11 and 28 spare gates, 3 spare flops
+     - Repairs of release 1.1

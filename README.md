@@ -12,47 +12,54 @@ bit in STATUS) built on the base's spare cells.
 
 ![Routed layout](doc/images/routed.png)
 
-The routed and repaired base layout, 2,570 x 1,713 um, as `make routed-picture` draws it from
-the layout of the fourth whole sign-off run: three rows of buffer macros against the west edge,
-host logic in the west band, the two decoder lanes in the east column, the AHB logic in the
-north band.
+The routed and repaired base layout, 2,570 x 1,713 um, as `make routed-picture` draws it: three
+rows of buffer macros against the west edge, host logic in the west band, the two decoder lanes
+in the east column, the AHB logic in the north band.
 
 ## Status
 
-This drop is release 1.0.1. Release 1.0 was commit `671d7e1`; 1.0.1 changes no layout. It
-renews the hand-off timing models with early and late arcs set from the block's own port
-timing, adds a check of revision B's REFRESH clear exception to revision B's sign-off bench,
-and completes the outline record.
+This drop is release 1.1. It repairs three faults of release 1.0.1 (commit `db8e198`) in both
+revisions, and both layouts were built again by the flow from the repaired RTL:
+
+- `hrst_n` in the data phase of a table write no longer releases a held-back array request
+  part-way through a clk cycle. The AHB slave's data-phase registers take the fabric reset on
+  an hclk edge only, and revision B's phase register takes it through an hclk register. A new
+  own check times every path from `hrst_n` through the reset arcs.
+- An x8 Read ID after a TRIM_ID write with SCK stopped returns the new first byte. The ID
+  bytes cross in a status bridge of their own and are read from the value that its snapshot
+  takes on the loading edge. Dummy counts and edges are unchanged.
+- The SRAM address and mask pins are held to the macro's own 0.5 ns slew in the layout and
+  measured by a new own check. Sign-off cannot hold them to it (below).
+
+No ECO or metal change was carried over by hand: every ECO step (the ECO stage of the base,
+the respin of revision B) runs in the flow, and none of the earlier scripts became unused.
 
 Neither revision is signed off. Both whole sign-off runs end SIGNOFF OPEN with only the
-die-area goal open. Closed: function, equivalence, timing in every mode and corner, electrical
-rules, DRC, LVS, antennas, IR drop and the frozen layers of the respin. Open: the die-area goal
-and the global-route overflow (below).
+die-area goal open (run record "Repairs of release 1.1", commits `423cdd4` for the base and
+`e7e24b4` for revision B, 8 threads, `--record`). Closed: function, equivalence, timing in
+every mode and corner, electrical rules, DRC, LVS, antennas, IR drop and the frozen layers of
+the respin. Timing on the SRAM paths, IR drop and power rest on the SRAM macros' typical-only
+views with a 10% derate, so those figures are estimates. Open: the die-area goal, the
+global-route overflow and the SRAM pin slew limit that sign-off cannot hold (below).
 
-| Target (specification) | Limit | Base | Revision B | Run record (commit) |
+| Target (specification) | Limit | Base | Revision B | Run record |
 |---|---|---|---|---|
-| Lane service time per codeword | at most 1,150 core cycles | 1,128 in the workload, 1,131 at most | the same | Fourth whole sign-off run (layout `eee4ab0`); Whole sign-off of revision B against its ECO synthesis (respin `2c26aaf`, ECO synthesis `256238f`) |
-| Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs on the RTL and both netlists; 99.9% and 98.4%; 29 of 30, 20 of 20 | the same figures, with the REFRESH clear bus check beside the testbench | the same |
-| Synthesized cells (planned 83,000) | about 83,000 | 73,689 | 73,710 (ECO synthesis) | the same |
+| Lane service time per codeword | at most 1,150 core cycles | 1,128 in the workload, 1,131 at most in the bench runs; about 1,148 at worst by the specification's count | the same | Repairs of release 1.1 (whole sign-off of `423cdd4`) |
+| Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs on the RTL and both netlists; 99.9% and 98.4%; 29 of 30, 19 of 20 | the same figures, with the REFRESH clear bus check beside the testbench | the same |
+| Synthesized cells (planned 83,000) | about 83,000 | 71,558 | 71,581 (ECO synthesis) | the same |
 | Die area at 55% starting utilization (goal) | at most 3,868,854 um2 | 4,402,410 um2: open, the 55% outline did not route | the same outline | Fixed outline at 55% starting utilization |
-| Final netlist equal to the synthesis and to the RTL | proved | proved; 9,151 of 9,165 registers against the RTL, 14 by random runs | proved; 9,153 of 9,167, the same 14 by random runs | Fourth whole sign-off run; Whole sign-off of revision B against its ECO synthesis |
-| Setup, every mode and corner | no negative slack | +0.195 ns (func, ss); shift +0.710 ns | +0.183 ns; shift +0.698 ns | the same |
-| Hold at ff; recovery, removal | no negative slack | +0.131 ns; +0.457 and +0.296 ns | +0.126 ns; +0.448 and +0.294 ns | the same |
+| Final netlist equal to the synthesis and to the RTL | proved | proved; 9,160 of 9,174 registers against the RTL, 14 by random runs | proved; 9,162 of 9,177, 15 by random runs | Repairs of release 1.1 |
+| Setup, every mode and corner (estimate on the SRAM paths) | no negative slack | +0.805 ns (func, ss); shift +0.133 ns (`host_cs_n` into its synchronizer) | +0.636 ns; shift +0.126 ns | the same |
+| Hold at ff (estimate on the SRAM paths); recovery, removal | no negative slack | +0.080 ns; +1.094 and +0.257 ns | +0.080 ns; +1.094 and +0.255 ns | the same |
 | Slew, capacitance, fanout; router, antennas, DRC, LVS | met; none | met; 0, 0, pass, pass | the same | the same |
-| Static IR drop at the met5 strap ends | at most 3% a rail | 0.30% | 0.30% | the same |
-| Power on the workload (typical corner) | reported | 114.8 mW | 114.8 mW | the same |
-| Frozen layers and layer XOR (respin) | cells through li1 as the base | - | 6 of 6; no difference through li1 | Whole sign-off of revision B against its ECO synthesis; Respin of revision B |
-| Spare cells a change (respin) | at most 30 | - | 12 and 24 | Respin of revision B (`2c26aaf`) |
-| Hand-off models against the block | no port's slack better on the model | hold and setup equal at every port (written models: hold up to 0.112 ns better at ff, 0.319 ns at ss) | the same (0.112 and 0.319 ns) | Hand-off models with early and late arcs (`dd0e416`, layouts as above) |
-| Global-route overflow | none | 23,389 to 28,420 tracks over: open | the same | Routing margin at the present outline |
-| Own layout checks: SCK insertion, host output path, CS# clear, scan shift | at most 3.5 ns; 7 ns less 0.6; met; 16 chains | 2.72 ns at ss; +2.24 ns; met; 16 of 16 | 2.73 ns; +2.22 ns; met; 16 of 16 | Fourth whole sign-off run; Whole sign-off of revision B |
-
-`make signoff` on a clean checkout of commit `e4c735f` (release 1.0.1's code; later commits change
-documents and run records only) ran both whole sign-offs with every own check and ended as
-release 1.0's: SIGNOFF OPEN with only the die-area goal, base 30 checks passed and revision B
-31, `lock` and `rebuilt` passing, figures equal to these (run record "Both sign-offs from make
-signoff on a clean checkout, release 1.0.1"). The run records are under `runs/`, listed in
-`runs/runs.rst`.
+| SRAM address and mask pin slew (macro's limit, own check) | at most 0.5 ns at ss | 0.321 ns, 0 of 192 over | 0.321 ns, 0 of 192 over | the same |
+| Static IR drop at the met5 strap ends (estimate) | at most 3% a rail | 0.30% | 0.30% | the same |
+| Power on the workload (typical corner, estimate) | reported | 114.3 mW | 114.3 mW | the same |
+| Frozen layers and layer XOR (respin) | cells through li1 as the base | - | 6 of 6; no difference through li1 | the same |
+| Spare gates a change (respin) | at most 30 | - | 11 and 28 (and 3 flops) | the same |
+| Hand-off models against the block | no port's slack better on the model | equal at every port arc (784) | equal at every port arc (840) | the same |
+| Global-route overflow | none | 18,782 tracks over: open | the same layout below met5 but for the respin's nets | the same |
+| Own layout checks: SCK insertion, host output path, CS# clear, scan shift, fabric reset | at most 3.5 ns; 7 ns less 0.6; met; 16 chains; no clk register through the reset arcs | 2.43 ns at ss; +2.29 ns; met; 16 of 16; none, hclk registers +5.055 ns | 2.44 ns; +2.11 ns; met; 16 of 16; none, hclk registers +5.056 ns | the same |
 
 Open items stand in `signoff/pending`, each with its reason:
 
@@ -60,6 +67,11 @@ Open items stand in `signoff/pending`, each with its reason:
   met1 to met4, and the 55% outline did not route in three arrangements.
 - Global route ends over capacity at the present outline. The ECO stage reroutes the nets
   that it sends on detours, but the overflow itself was not reduced.
+- tool: the SRAM address and mask pins are held to 0.5 ns by the layout's copy of the macro
+  Liberty, and measured by the own check `make sram-pin-slew`. Sign-off waives their 0.04 ns
+  Liberty limit and then holds them to the constraints' design-wide 1.5 ns, because its timer
+  takes a slew limit on the design, clocks and ports only; a design-wide 0.5 ns would bind
+  78,220 other pins.
 
 The known weaknesses and limits of the block and its views are listed once, in the Sambre-SNC
 integration notes (`doc/integration.rst`), section Open items.
@@ -85,7 +97,9 @@ runs").
   `build/views_out/`; the copies in `views/` must equal them (sign-off check `rebuilt`).
   `make views-budgets`, `views-budgets-b` report the models against the port budgets.
 - `make respin` puts revision B onto the base's spare cells; `make xor`, `synth-b-eco`,
-  `equiv-synth-b`, `equiv-respin`, `bench-b` and `checks-b` check it.
+  `equiv-synth-b`, `equiv-respin`, `bench-b`, `refresh-reset-test` and `checks-b` check it.
+- `make checks` runs the own layout checks on the base (`checks-b` on revision B), among them
+  `fabric-reset-check` and `sram-pin-slew`.
 
 The project needs the `signoff` command (the project's sign-off; only `SIGNOFF PASS` is signed
 off), OpenROAD-flow-scripts in `$FLOW_HOME`, the sky130A kit in `$PDK_ROOT`, OpenROAD, KLayout,
