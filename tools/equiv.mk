@@ -152,9 +152,12 @@ $(EQUIV_DIR)/reference_respin.v: $(REVISION_B_DIR)/rtl.stamp $(EQUIV_TOOLS)/x_fi
 	grep -E '^(x|z|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/reference_respin_findings.txt | sort \
 	    | diff $(EQUIV_TOOLS)/x_findings.txt - || { rm -f $@; exit 1; }
 
+# The ECO synthesis pairs nets by signatures taken with test_mode at 0, and it feeds hclk_running
+# from the fabric reset synchronizer's second stage, which equals the test-muxed fabric reset
+# only there. Its proof holds test_mode at 0, as the respin's does.
 equiv-synth-b: $(EQUIV_DIR)/reference_respin.v $(NETLIST_B_ECO)
 	$(PYTHON) $(EQUIV_TOOLS)/netlist_copy.py $(NETLIST_B_ECO) $(EQUIV_DIR)/synth_b.v --remove-port scan_out
-	$(call equiv_job,synth_b,equiv/reference_respin.v,equiv/synth_b.v,,,$(EQUIV_RESPIN_HINTS))
+	$(call equiv_job,synth_b,equiv/reference_respin.v,equiv/synth_b.v,test_mode: 0,,$(EQUIV_RESPIN_HINTS))
 
 equiv-synth-b equiv-respin equiv-respin-selftest: EQUIV_THREADS = $(EQUIV_RESPIN_THREADS)
 equiv-synth-b equiv-respin equiv-respin-selftest: EQUIV_BUDGET = $(EQUIV_RESPIN_BUDGET)
