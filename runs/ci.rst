@@ -33,5 +33,23 @@ from a clean clone of the repository with an empty build folder and an empty HOM
        and to the committed copies. This build (``ci14``) then ran ``make signoff`` (run record
        "Both sign-offs from make signoff on a clean checkout, release 1.0.1").
 
+   * - ``7f4367e``
+     - 33 min
+     - Release 1.1's first trial (``ci15``). Stopped in ``make bench-bad-b``: the mutant whose
+       ``hclk_running`` takes the core reset survived (34 caught, 1 not), which the bench
+       ``refresh_reset_tb`` of ``a80e5db`` now catches.
+   * - ``a80e5db``, then ``8477f04`` and ``21922c2`` pulled in before their steps ran
+     - 115 min
+     - A clean build from an empty folder, with a whole sign-off run of the main build sharing
+       the machine for its last 40 minutes. Every step passed through the respin's route
+       gate, its fabric reset check and the layer XOR, with DEF files, netlists and all eight
+       views identical to the main build's and to the committed copies. It then stopped in
+       ``make equiv-synth-b``: revision B's ECO synthesis was not proved within its 900 s
+       budget, with ``u_fabric_reset.second_stage`` named as the suspect. The ECO synthesis
+       feeds ``hclk_running`` from that stage, equal to the test-muxed fabric reset only with
+       ``test_mode`` at 0, and this proof, unlike the respin's, left ``test_mode`` free. It now
+       holds ``test_mode`` at 0 (``equiv.mk``), and the difference in test mode is listed in
+       the integration notes. ``equiv-respin`` and its self-test did not run in this trial.
+
 Commits between ``256238f`` and release 1.0 (``671d7e1``) changed documents, run records and the
 pending list only.
