@@ -173,6 +173,20 @@ spare gates directly); the respin now passes over a port's own net.
      - 114.8 mW, 0.30%
      - 114.3 mW, 0.30%
 
+A second whole run of the base, without ``--record``, ran on the same build at ``21922c2``
+(started through the recipe of ``make signoff``, whose line holds ``$(MAKE)`` and so runs even
+under ``make -n``): SIGNOFF OPEN with only the die-area goal, and ``record`` passed against the
+renewed figures. No such second run was made for revision B, and ``make signoff`` was not run
+on a clean checkout of release 1.1.
+
+The CI trial on the clean clone ``ci15`` (run record "Continuous integration runs") built
+synthesis, both layouts, the respin and all eight views byte-identical to this build, and
+stopped in ``equiv-synth-b``: the ECO synthesis feeds ``hclk_running`` from the fabric reset
+synchronizer's second stage, equal to the test-muxed reset only with ``test_mode`` at 0, and
+that proof left ``test_mode`` free. It now holds ``test_mode`` at 0 like the respin's proof and
+is EQUIVALENT in 22 s on this build, and ``equiv-respin`` is EQUIVALENT in 40 s (scan_en and
+test_mode at 0).
+
 Every own check of ``make -k checks`` passed on the base (CS# clear, fabric reset, SRAM pin slew,
 SCK insertion 2.43 ns at ss, spare coverage 12 of 12, supply points, scan shift 16 of 16,
 four-state reset checks) and of ``make -k checks-b`` on revision B. ``make checks-test`` ran 43

@@ -42,6 +42,13 @@ the respin. Timing on the SRAM paths, IR drop and power rest on the SRAM macros'
 views with a 10% derate, so those figures are estimates. Open: the die-area goal, the
 global-route overflow and the SRAM pin slew limit that sign-off cannot hold (below).
 
+A second whole run of the base without `--record` passed `record` against the renewed
+figures; revision B had no such second run, and `make signoff` was not run on a clean checkout
+of this release. The last trial of `make ci` on a clean clone built synthesis, both layouts,
+the respin and all eight views identical to these, and stopped at the proof of revision B's
+ECO synthesis, which now holds `test_mode` at 0 as the respin's proof does (run records "Repairs
+of release 1.1" and "Continuous integration runs").
+
 | Target (specification) | Limit | Base | Revision B | Run record |
 |---|---|---|---|---|
 | Lane service time per codeword | at most 1,150 core cycles | 1,128 in the workload, 1,131 at most in the bench runs; about 1,148 at worst by the specification's count | the same | Repairs of release 1.1 (whole sign-off of `423cdd4`) |
