@@ -185,7 +185,8 @@ stopped in ``equiv-synth-b``: the ECO synthesis feeds ``hclk_running`` from the 
 synchronizer's second stage, equal to the test-muxed reset only with ``test_mode`` at 0, and
 that proof left ``test_mode`` free. It now holds ``test_mode`` at 0 like the respin's proof and
 is EQUIVALENT in 22 s on this build, and ``equiv-respin`` is EQUIVALENT in 40 s (scan_en and
-test_mode at 0).
+test_mode at 0); its self-test, with a spare gate moved from ``refresh`` to ``hclk_phase_n``,
+finds the difference at ``ahb_hrdata[16]`` (427 s).
 
 Every own check of ``make -k checks`` passed on the base (CS# clear, fabric reset, SRAM pin slew,
 SCK insertion 2.43 ns at ss, spare coverage 12 of 12, supply points, scan shift 16 of 16,
