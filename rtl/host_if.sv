@@ -113,10 +113,9 @@ module host_if (
   assign {snap_done_count, snap_next_ready, snap_next_buffer, snap_host_buffer, snap_cont, snap_eccs, snap_pfail, snap_efail, snap_wel, snap_oip} = snapshot;
 
   // ID BRIDGE
-  // The ID bytes cross on their own, so that no other status update in progress holds them back,
-  // and are read from the value that their snapshot takes on the edge that loads them. The x8 Read
-  // ID loads its first byte on its third edge, the one that takes the snapshot after the two
-  // synchronizer edges, so that byte shows a TRIM_ID held before the command's first edge.
+  // The ID bytes cross in a bridge of their own and are read from the state that its synchronizer
+  // holds on the edge that loads them. The x8 Read ID loads its first byte on its third edge, after
+  // the two synchronizer edges, so that byte shows a TRIM_ID held at the command's first edge.
   logic [23:0] snap_id_bytes;
 
   status_bridge #(

@@ -2729,6 +2729,10 @@ module sambre_snc_tb;
     int row;
     int cut_modes [$];
     int cut_edges [$];
+    realtime mark;
+    logic [23:0] before_id;
+    logic [23:0] first_id;
+    logic [23:0] second_id;
     power_up();
     set_mode(MODE_X8);
     log_clear();
@@ -3015,6 +3019,62 @@ module sambre_snc_tb;
                       rx_bytes[0], rx_bytes[1], rx_bytes[2], trim_id));
     end
     note("octal Read ID tSTATUS after a TRIM_ID write, with no SCK edge in between, returns the new bytes");
+
+    // A second update crossing at the first edges of an octal Get Feature or Read ID, long after
+    // a first one: the first edge goes from 10 to 128 ns after the second write's address phase
+    host_phase_fixed = 1'b1;
+    for (int step = 0; step < 48; step++) begin
+      host_phase = 1.25 + 2.5 * (step % 4);
+
+      // WEL from a 06h about 1 us earlier, while CONTROL.READY is cleared
+      spi_command(OP_WRITE_DISABLE);
+      #(T_STATUS);
+      expect_status(8'h03, 8'h00, "WEL 0 before the 06h");
+      spi_command(OP_WRITE_ENABLE);
+      #(1000.0);
+      mark = ahb_address_time;
+      fork
+        ahb_write(REG_CONTROL, 32'h0);
+        begin
+          wait (ahb_address_time > mark);
+          repeat (step / 4) @(posedge clk);
+          get_feature_bytes(FEATURE_STATUS, 2);
+        end
+      join
+      check(rx_bytes[0][1] && rx_bytes[1][1],
+            $sformatf("octal Get Feature C0h %02h %02h about 1 us after 06h, first edge %0.2f ns after CONTROL was written to 0",
+                      rx_bytes[0], rx_bytes[1], 10.0 * (step / 4 + 1) + host_phase));
+      ahb_write(REG_CONTROL, 32'h1);
+      #(1000.0);
+
+      // TRIM_ID written twice 1 us apart: each Read ID byte is from either write
+      before_id = 24'(random_word());
+      first_id = before_id ^ 24'h3C3C3C;
+      second_id = before_id ^ 24'hC3C3C3;
+      ahb_write(REG_TRIM_ID, {8'h00, before_id});
+      #(1000.0);
+      get_status(value);
+      ahb_write(REG_TRIM_ID, {8'h00, first_id});
+      #(1000.0);
+      mark = ahb_address_time;
+      fork
+        ahb_write(REG_TRIM_ID, {8'h00, second_id});
+        begin
+          wait (ahb_address_time > mark);
+          repeat (step / 4) @(posedge clk);
+          read_id(3);
+        end
+      join
+      trim_id = second_id;
+      for (int index = 0; index < 3; index++)
+        check(rx_bytes[index] == first_id[8*index +: 8] || rx_bytes[index] == second_id[8*index +: 8],
+              $sformatf("octal Read ID byte %0d %02h, TRIM_ID %06h then %06h 1 us later, first edge %0.2f ns after the second",
+                        index, rx_bytes[index], first_id, second_id, 10.0 * (step / 4 + 1) + host_phase));
+      #(1000.0);
+    end
+    host_phase_fixed = 1'b0;
+    spi_command(OP_WRITE_DISABLE);
+    note("octal Get Feature and Read ID with a second update crossing at their first edges show the first update");
   endtask
 
   // RUN: REVIEW
