@@ -20,6 +20,8 @@ CASES = [
     ("page_ctrl_no_ready2", "core_page_ctrl_tb", "", "buffer 2 has role 1 while next_ready is 1 for buffer 2"),
     ("page_ctrl_no_ready2", "core_page_ctrl_tb", "", "buffer 2 held the READY role is 0"),
     ("page_ctrl_still_offered", "top", "+test=crossings +seed=5", "CRNR after FFh ended the continuous read"),
+    ("status_bridge_select_early", "host_if_tb", "", "was never published"),
+    ("status_bridge_keeps_old", "host_if_tb", "", "is not the state named at its sampling edge"),
 ]
 
 # Revision B: mutants of every line that eco/revision_b.patch changes, applied on top of it, and the

@@ -103,7 +103,7 @@ module host_if_tb;
 
   task automatic fail(input string what);
     errors++;
-    $display("ERROR at %0t: %s", $time, what);
+    $display("FAIL at %0t: %s", $time, what);
   endtask
 
   task automatic check_byte(input string what, input logic [7:0] got, input logic [7:0] want);
@@ -200,6 +200,7 @@ module host_if_tb;
   bit          stream_started;
   bit          slow_array = 0;
   bit          core_stalled = 0;
+  int          cmd_wait = 0;           // cycles since the core last took a command
   logic [1:0]  next_eccs = 2'b00;
   logic        cs_high_last;
 
@@ -227,7 +228,9 @@ module host_if_tb;
       stream_started <= 1'b0;
       cs_high_last <= 1'b1;
     end else begin
-      cmd_ready <= 1'($urandom) && !core_stalled;
+      // The core takes a command at least every second cycle unless stalled on purpose.
+      cmd_ready <= (1'($urandom) || cmd_wait >= 1) && !core_stalled;
+      cmd_wait <= cmd_ready ? 0 : cmd_wait + 1;
       load_ready <= 1'($urandom) && !core_stalled;
       cs_high_last <= cs_high;
 
@@ -323,14 +326,41 @@ module host_if_tb;
   end
 
   // TORN STATUS SAMPLES
-  // A sample whose begin and end toggles differ may have caught the held fields in motion: such samples get
-  // random held bits, and every snapshot must still be a status that the core published. The same holds
-  // for the ID bytes' own bridge.
-  bit            published [logic [15:0]];
-  bit            published_id [logic [23:0]];
-  logic [17:0]   torn;
-  logic [25:0]   torn_id;
-  int            torn_samples = 0;
+  // On every edge the first stage of each bridge's synchronizer gets random bits in the copy that its
+  // select bit does not name. The select bit itself is random if held_select flipped within the 10 ns
+  // crossing bound before the edge, and a copy loaded within the bound gets random values in its
+  // changed bits. Every state on the SCK side must be one that the core published, and exactly the
+  // copy that held_select named at the sampling edge or, after a flip within the bound, the copy it
+  // named before. The core side is read 50 ps after the edge, because clk_offset puts core clock
+  // edges on a 100 ps grid from the SCK edges.
+  localparam real CROSSING_BOUND = 10.0;
+
+  typedef struct packed {
+    logic        valid;
+    logic [23:0] named;      // the copy that held_select named at the edge
+    logic        flipped;    // held_select flipped within the bound before the edge
+    logic [23:0] left;       // the copy that it named before that flip
+  } named_t;
+
+  bit               published [logic [15:0]];
+  bit               published_id [logic [23:0]];
+  realtime          flip_time [2];
+  realtime          load_time [2][2];
+  logic [23:0]      load_changed [2][2];
+  logic [23:0]      copy_seen [2][2];
+  named_t           named_at [2][2];        // at the last edge and at the one before
+  named_t           named_now [2];
+  realtime          edge_time;
+  logic             select;
+  logic [1:0][23:0] copies;
+  logic [32:0]      torn;
+  logic [48:0]      torn_id;
+  int               torn_samples = 0;
+  int               select_samples = 0;
+  int               hazard_seed;
+
+  // The hazards draw from a stream of their own, so that they leave the stimulus alone.
+  initial hazard_seed = $urandom;
 
   // The ID snapshot starts from its reset value, 0.
   initial published_id[24'h0] = 1'b1;
@@ -340,28 +370,94 @@ module host_if_tb;
     published_id[dut.id_bytes] = 1'b1;
   end
 
-  always @(posedge host_sck) begin
-    #0.1;
-    if (dut.u_status.u_sync.stage1[17] != dut.u_status.u_sync.stage1[16]) begin
-      torn = {dut.u_status.u_sync.stage1[17:16], 16'($urandom)};
-      force dut.u_status.u_sync.stage1 = torn;
-      #0.1;
-      release dut.u_status.u_sync.stage1;
-      torn_samples++;
+  // Bridge 0 is u_status and bridge 1 is u_id_bytes, both with their copies widened to 24 bits.
+  task automatic note_load(input int bridge, input int copy, input logic [23:0] value);
+    load_changed[bridge][copy] = copy_seen[bridge][copy] ^ value;
+    copy_seen[bridge][copy] = value;
+    load_time[bridge][copy] = $realtime;
+  endtask
+
+  always @(posedge dut.u_status.held_select or negedge dut.u_status.held_select) flip_time[0] = $realtime;
+  always @(posedge dut.u_id_bytes.held_select or negedge dut.u_id_bytes.held_select) flip_time[1] = $realtime;
+  always @(dut.u_status.held0) note_load(0, 0, 24'(dut.u_status.held0));
+  always @(dut.u_status.held1) note_load(0, 1, 24'(dut.u_status.held1));
+  always @(dut.u_id_bytes.held0) note_load(1, 0, dut.u_id_bytes.held0);
+  always @(dut.u_id_bytes.held1) note_load(1, 1, dut.u_id_bytes.held1);
+
+  function automatic bit within_bound(input realtime event_time);
+    return edge_time - event_time <= CROSSING_BOUND;
+  endfunction
+
+  function automatic named_t core_named(input int bridge, input logic core_select, input logic [1:0][23:0] core_copies);
+    named_t named;
+    named.valid = 1'b1;
+    named.named = core_copies[core_select];
+    named.flipped = within_bound(flip_time[bridge]);
+    named.left = core_copies[!core_select];
+    return named;
+  endfunction
+
+  task automatic tear(input int bridge);
+    if (within_bound(flip_time[bridge])) begin
+      select = 1'($random(hazard_seed));
+      select_samples++;
     end
-    if (dut.u_id_bytes.u_sync.stage1[25] != dut.u_id_bytes.u_sync.stage1[24]) begin
-      torn_id = {dut.u_id_bytes.u_sync.stage1[25:24], 24'($urandom)};
+    for (int copy = 0; copy < 2; copy++) begin
+      if (within_bound(load_time[bridge][copy])) begin
+        copies[copy] = copies[copy] ^ (load_changed[bridge][copy] & 24'($random(hazard_seed)));
+        torn_samples++;
+      end
+    end
+    copies[!select] = 24'($random(hazard_seed));
+  endtask
+
+  task automatic check_fresh(input string what, input named_t at, input logic [23:0] value);
+    if (at.valid && value !== at.named && !(at.flipped && value === at.left)) begin
+      fail($sformatf("%s %0h is not the state named at its sampling edge, %0h%s", what, value, at.named,
+                     at.flipped ? $sformatf(" or %0h before the flip", at.left) : ""));
+    end
+  endtask
+
+  always @(posedge host_sck) begin
+    edge_time = $realtime;
+    #0.05;
+    if (rst_n) begin
+      named_now[0] = core_named(0, dut.u_status.held_select, {24'(dut.u_status.held1), 24'(dut.u_status.held0)});
+      named_now[1] = core_named(1, dut.u_id_bytes.held_select, {dut.u_id_bytes.held1, dut.u_id_bytes.held0});
+
+      select = dut.u_status.u_sync.stage1[32];
+      copies = {24'(dut.u_status.u_sync.stage1[31:16]), 24'(dut.u_status.u_sync.stage1[15:0])};
+      tear(0);
+      torn = {select, copies[1][15:0], copies[0][15:0]};
+      select = dut.u_id_bytes.u_sync.stage1[48];
+      copies = dut.u_id_bytes.u_sync.stage1[47:0];
+      tear(1);
+      torn_id = {select, copies};
+
+      #0.05;
+      force dut.u_status.u_sync.stage1 = torn;
       force dut.u_id_bytes.u_sync.stage1 = torn_id;
       #0.1;
+      release dut.u_status.u_sync.stage1;
       release dut.u_id_bytes.u_sync.stage1;
-      torn_samples++;
+      #0.1;
+    end else begin
+      named_now = '{default: '0};
+      #0.25;
     end
-    #0.1;
+
     if (!published.exists(dut.snapshot)) begin
       fail($sformatf("snapshot %04h was never published", dut.snapshot));
     end
-    if (!published_id.exists(dut.u_id_bytes.snapshot)) begin
-      fail($sformatf("ID snapshot %06h was never published", dut.u_id_bytes.snapshot));
+    if (!published_id.exists(dut.u_id_bytes.snapshot_next)) begin
+      fail($sformatf("ID snapshot %06h was never published", dut.u_id_bytes.snapshot_next));
+    end
+    check_fresh("status snapshot_next", named_at[0][0], 24'(dut.u_status.snapshot_next));
+    check_fresh("status snapshot", named_at[0][1], 24'(dut.snapshot));
+    check_fresh("ID snapshot_next", named_at[1][0], dut.u_id_bytes.snapshot_next);
+    for (int bridge = 0; bridge < 2; bridge++) begin
+      named_at[bridge][1] = named_at[bridge][0];
+      named_at[bridge][0] = named_now[bridge];
     end
   end
 
@@ -1312,10 +1408,15 @@ module host_if_tb;
     test_mode = 1'b0;
 
     #500;
+    if (torn_samples == 0 || select_samples == 0) begin
+      fail($sformatf("status bridges: %0d copies caught in motion and %0d select bits in flight, expected some of each",
+                     torn_samples, select_samples));
+    end
     if (errors == 0) begin
       $display("late clear: %0d forced edges (busy count %0d, I/O mode %0d, CRNR %0d, page switch %0d, read %0d), %0d edges checked with the clear high",
                stale_edges, stale_count_edges, stale_mode_edges, stale_crnr_edges, stale_switch_edges, stale_read_edges, masked_edges);
-      $display("PASS host_if_tb: %0d commands and %0d load entries checked at the core, %0d torn status samples", cmd_expected, load_expected, torn_samples);
+      $display("PASS host_if_tb: %0d commands and %0d load entries checked at the core, %0d torn status samples, %0d select bits in flight",
+               cmd_expected, load_expected, torn_samples, select_samples);
     end else begin
       $fatal(1, "FAIL host_if_tb: %0d errors", errors);
     end
