@@ -37,8 +37,8 @@ Bench runs are named by their plusargs (``+test=NAME``). Layout runs are recorde
        falls again, the SCK side sees no change and reports the old state, and a
        following read streams the previous page. WEL and P_FAIL are lost after a 10h
        the same way.
-     - Held status fields that cross together as one snapshot, announced by begin and
-       end toggles, so that any number of updates shows as a change.
+     - Held status fields that cross together as one state, in two copies that a
+       select bit names, so that any number of updates shows as a change.
      - ``+test=crossings`` (13h and 10h polled with SCK stopped, and polled straight
        after the command), ``+test=review`` (one poll after 13h with SCK stopped),
        ``+test=program``. Passed (run record "Bench run").

@@ -869,9 +869,8 @@ Requests that meet
      - Every byte shows one state that the core held, before or after the update, never
        a mix of the two. A byte shows the update when the update came tSTATUS or more
        before the command's first edge, or when three SCK edges of the command fall
-       between 110 ns after the update and the byte's launch edge, as long as no later
-       update is in progress at those edges. Otherwise it may show the state before the
-       update.
+       between 70 ns after the update and the byte's launch edge. Otherwise it may show
+       the state before the update.
    * - Commands faster than the core takes them
      - The command queue holds 4 entries, and the core takes one every 2 clk cycles,
        busy or not, while no Program Load entry is waiting. At the closest spacing that

@@ -538,7 +538,7 @@ Crossings
      - Gray page-done count, two-flop synchronizer.
    * - clk to sck
      - Status, completion count, next READY buffer, ID bytes
-     - Held fields framed by two toggles (see Status bridge). Any number of updates
+     - Two held copies and a select bit (see Status bridge). Any number of updates
        while SCK is stopped shows at the first edges of the next command.
    * - host_cs_n to clk
      - End of a command
@@ -554,7 +554,7 @@ Crossings
 
 The command queue write pointer is the command request count of the plan. The
 implementation plan (section Crossings) carried status with a Gray-coded update count.
-The framed snapshot serves the same purpose, because any number of updates while SCK is
+The status bridge serves the same purpose, because any number of updates while SCK is
 stopped shows as a change, and the core's ``done_count`` travels inside it. Every
 synchronizer is a ``sync_2ff`` or ``sync_3ff`` whose first stage feeds only its second.
 Crossing paths are bounded at one clk period by a maximum-delay constraint without
@@ -577,37 +577,35 @@ Status bridge
 
 The status fields cross together as one 16-bit word (OIP, WEL, E_FAIL, P_FAIL, ECCS,
 CONT, ``host_buffer``, ``next_buffer``, ``next_ready``, ``done_count``), so every
-snapshot on the SCK side is a state that the core held. The ID bytes cross the same way
+sample on the SCK side is a state that the core held. The ID bytes cross the same way
 in a second bridge of their own (``u_id_bytes``), which only a ``TRIM_ID`` write updates.
-In each bridge, when the fields differ
-from the held register, the core side flips a begin toggle, loads the held register two
-cycles later and flips an end toggle two cycles after that. An update takes 8 cycles
-from its begin flip to the next possible one, and a change that comes during an update
-is carried by the next. The held bits and both toggles pass a two-flop synchronizer on
-sck, and the SCK side takes a snapshot only on an edge where the two toggles agree. Each
-change of the held register is framed by 20 ns on both sides, more than the 10 ns bound
-on the crossing paths, so a snapshot never catches the register in motion. The snapshot
-resets to OIP = 1.
 
-A field that changes on a clk edge is held, with the end toggle flipped, 50 ns later
-when the bridge is idle, and at most 100 ns later when an update has just loaded the old
-value. With the 10 ns bound it reaches the SCK synchronizer within 110 ns. The SCK side
-then needs three edges (two synchronizer stages and the snapshot register), so a byte
-launched on the fourth edge of a command whose first edge came after that shows the
-change.
+Each bridge keeps two copies of its fields (``held0``, ``held1``) and a select bit
+(``held_select``) that names the copy holding the published state. When the fields
+differ from the published copy, the core side loads them into the other copy, flips the
+select bit two cycles later and leaves both copies alone for two more cycles. An update
+thus takes 4 cycles from its load to the next possible one, and a change that comes
+during an update is carried by the next. Both copies and the select bit pass a two-flop
+synchronizer on sck, and on every edge the SCK side takes the copy that the synchronized
+select bit names. A copy stays still from 20 ns before the select bit names it until
+20 ns after the select bit leaves it, more than the 10 ns bound on the crossing paths, so
+a sample whose select bit resolves either way takes a complete state, and a copy in
+motion is never the one named. No update in progress holds a field back: each edge's
+sample is the state published at that edge or the one being published then. The main
+bridge registers the named copy once more in its snapshot register, which resets to
+OIP = 1.
 
-The ID bytes are loaded from their snapshot register's input, the value that it takes on
-the same edge, so they need one edge less. A Read ID byte launched on the third edge of
-its command shows a ``TRIM_ID`` held, with the end toggle flipped, before the command's
-first edge. The x8 Read ID launches its first byte on that edge (opcode on edge 1,
-address byte on edge 2, D = 1). Because only ``TRIM_ID`` writes update the ID bridge, no
-other status update in progress at the first edges holds the ID bytes back. Every other
-field comes from the main snapshot register.
+A field that changes on a clk edge is published (select bit flipped) 30 ns later when
+the bridge is idle, and at most 60 ns later when an update has just loaded the old value.
+With the 10 ns bound it reaches the SCK synchronizer within 70 ns. The SCK side then
+needs three edges (two synchronizer stages and the snapshot register), so a byte launched
+on the fourth edge of a command whose first edge came after that shows the change.
 
-In the main bridge a later update can hold a field back. If SCK was stopped while one
-update was held and a second one is in progress (toggles unequal) at the edges that would
-take the snapshot, the snapshot keeps its state from before both, and the byte shows
-neither until an edge finds the toggles equal again, at most 40 ns of core time later.
+The ID bytes are loaded from the synchronizer's named copy, the value that the snapshot
+register would take on the same edge, so they need one edge less. A Read ID byte launched
+on the third edge of its command shows a ``TRIM_ID`` published before the command's first
+edge. The x8 Read ID launches its first byte on that edge (opcode on edge 1, address byte
+on edge 2, D = 1). Every other field comes from the main snapshot register.
 
 SCK busy flag (review cases R3 and R15)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -651,15 +649,15 @@ Get Feature sees its effect:
    * - Core registers the entry and takes it in its command cycle
      - 30 ns
    * - Bridge update that has just loaded the old value runs out
-     - 60 ns
-   * - Bridge update of this change, to the end toggle
      - 40 ns
+   * - Bridge update of this change, to the select flip
+     - 20 ns
    * - Crossing path to the SCK synchronizer (bounded)
      - 10 ns
    * - Setup at the first edge of the Get Feature
      - 4 ns
    * - Total
-     - 178 ns
+     - 138 ns
 
 We round this up to 200 ns.
 
@@ -875,7 +873,7 @@ With LANES = 2 and the array sending a beat a cycle, codeword 1 ends at beat 1,0
 its lane is done by 1,060 + 1,150 = 2,210. Codeword 3 ends at beat 2,112 and is taken by
 its lane by cycle 2,210 at the latest, so it is done by 3,360. The last beat is 2,176,
 and with the record writes the page is READY by 2,176 + 1,194. The status bridge
-publishes it within 10 more cycles, inside the 1,250 cycles of the interface note.
+publishes it within 6 more cycles, inside the 1,250 cycles of the interface note.
 Array stalls only spread the codewords further apart.
 
 A continuous read then fetches the next page in about 5 + 2,176 + 1,194 = 3,375 cycles

@@ -49,8 +49,10 @@ that the command takes, so a new case joins the run whose subject it shares.
      - Both resets at their minimum from six random states.
    * - ``+test=crossings +seed=5``
      - SCK phase and CS# swept against clk, resets right after commands, polls with SCK
-       stopped, commands while busy, continuous reads ended by FFh and by cut reads, and
-       octal Read IDs tSTATUS after TRIM_ID writes made with SCK stopped.
+       stopped, commands while busy, continuous reads ended by FFh and by cut reads,
+       octal Read IDs tSTATUS after TRIM_ID writes made with SCK stopped, and octal Get
+       Feature and Read ID with a second update crossing at their first edges, 1 us after
+       a first one.
    * - ``+test=review``
      - Review cases R1, R2, R3, R6, R7 and R16, and the wrap from row 1FFFFh to row 0.
 
