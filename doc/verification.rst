@@ -117,8 +117,8 @@ Mutants
 
 The sign-off command draws 30 mutants over all modules and 20 more in control logic, and
 needs 26 and 14 of them caught. The draw is fixed by the RTL text and is not changed here.
-Our last run of the bench groups gave the figures below (run record "Bench run", section
-"Mutants and buffer roles").
+The figures below come from the base's whole sign-off run of release 1.2 (run record
+"Repairs of release 1.2").
 
 .. list-table::
    :header-rows: 1
@@ -129,15 +129,23 @@ Our last run of the bench groups gave the figures below (run record "Bench run",
      - Measured
    * - Mutants over all modules
      - 26 of 30
-     - 29 of 30
+     - 28 of 30 (one more proved equivalent)
    * - Mutants in control logic
      - 14 of 20
-     - 20 of 20
+     - 19 of 20
    * - Line and branch coverage
      - 90% each
-     - 99.87% (1,538 of 1,540) and 98.37% (662 of 673)
+     - 99.87% (1,540 of 1,542) and 98.38% (666 of 677)
 
-The one survivor, mutant 27, inverts bit 1 of ``src_bin`` at the input of the increment in
+Two survivors are in the status bridge. Mutant 12 holds bit 2 (E_FAIL) at 1 whenever copy
+0 is loaded, and control mutant 107 inverts the select bit's test, so that an update loads
+the named copy in place and then names the stale one. In both the bridge mends itself with
+the next update, 4 cycles later, so the wrong state can be seen only by an SCK edge inside
+that window, and in the simulator an in-place load is never caught in motion. No run of the
+testbench has an edge there. ``host_if_tb``, which models copies in motion, fails on both (bad copies
+``status_bridge_copy0_bit2`` and ``status_bridge_named_copy`` below).
+
+The survivor mutant 27, inverts bit 1 of ``src_bin`` at the input of the increment in
 ``gray_count_sync`` (``u_host.u_page_done``, WIDTH = 2). The count then runs 0, 3, 2, 1 and
 its Gray copy 00, 10, 11, 01, which is the true Gray sequence with its two bits swapped. One
 bit still changes per event, and the destination pulses on any change, so ``pulse`` is the
@@ -192,6 +200,19 @@ passes.
    * - ``page_done_gray_bit0``
      - Bit 0 of the page-done Gray copy held at 0.
      - ``make equiv-mutant-selftest``: different at ``pulse``.
+   * - ``status_bridge_select_early``
+     - The select bit flips in the cycle that loads the copy.
+     - ``host_if_tb`` fails: "snapshot 83c5 was never published".
+   * - ``status_bridge_keeps_old``
+     - The SCK side keeps its old snapshot for one edge when the sampled select bit changed.
+     - ``host_if_tb`` fails: "status snapshot_next 1 is not the state named at its sampling
+       edge".
+   * - ``status_bridge_copy0_bit2``
+     - Sign-off mutant 12: bit 2 of copy 0 held at 1.
+     - ``host_if_tb`` fails: "snapshot 0204 was never published".
+   * - ``status_bridge_named_copy``
+     - Sign-off mutant 107: the update loads the named copy.
+     - ``host_if_tb`` fails: "ID snapshot 12a288 was never published".
 
 Fabric reset check
 ------------------

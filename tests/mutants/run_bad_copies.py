@@ -22,6 +22,8 @@ CASES = [
     ("page_ctrl_still_offered", "top", "+test=crossings +seed=5", "CRNR after FFh ended the continuous read"),
     ("status_bridge_select_early", "host_if_tb", "", "was never published"),
     ("status_bridge_keeps_old", "host_if_tb", "", "is not the state named at its sampling edge"),
+    ("status_bridge_copy0_bit2", "host_if_tb", "", "snapshot 0204 was never published"),
+    ("status_bridge_named_copy", "host_if_tb", "", "ID snapshot 12a288 was never published"),
 ]
 
 # Revision B: mutants of every line that eco/revision_b.patch changes, applied on top of it, and the
