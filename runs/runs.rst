@@ -298,3 +298,27 @@ column gives the title of the run's record in this folder.
      - 0
      - 11 and 28 spare gates, 3 spare flops
      - Repairs of release 1.1
+   * - release 1.2 base with the two-copy status bridges (``926e419``), whole sign-off with ``--record``
+     - whole sign-off, SIGNOFF OPEN (die-area goal only)
+     - +0.315 (func) and +0.725 (shift) / 0
+     - +0.085
+     - 17,231
+     - 0
+     - 817,944 um2 of cells
+     - Repairs of release 1.2
+   * - release 1.2 revision B, first respin (``926e419``), whole sign-off with ``--record``
+     - whole sign-off, SIGNOFF FAIL (electrical)
+     - +0.309 / 0
+     - +0.080
+     - -
+     - 0
+     - slew 1.681 ns at ``spare_337_flop/D``; 13 and 22 spare gates, 3 spare flops
+     - Repairs of release 1.2
+   * - release 1.2 revision B, respin with ``hclk_running`` next to the synchronizer (``49b124c``), whole sign-off with ``--record``
+     - whole sign-off, SIGNOFF OPEN (die-area goal only)
+     - +0.317 (func) and +0.714 (shift) / 0
+     - +0.082
+     - -
+     - 0
+     - 13 and 26 spare gates, 3 spare flops
+     - Repairs of release 1.2
