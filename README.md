@@ -18,55 +18,48 @@ in the east column, the AHB logic in the north band.
 
 ## Status
 
-This drop is release 1.1. It repairs three faults of release 1.0.1 (commit `db8e198`) in both
-revisions, and both layouts were built again by the flow from the repaired RTL:
-
-- `hrst_n` in the data phase of a table write no longer releases a held-back array request
-  part-way through a clk cycle. The AHB slave's data-phase registers take the fabric reset on
-  an hclk edge only, and revision B's phase register takes it through an hclk register. A new
-  own check times every path from `hrst_n` through the reset arcs.
-- An x8 Read ID after a TRIM_ID write with SCK stopped returns the new first byte. The ID
-  bytes cross in a status bridge of their own and are read from the value that its snapshot
-  takes on the loading edge. Dummy counts and edges are unchanged.
-- The SRAM address and mask pins are held to the macro's own 0.5 ns slew in the layout and
-  measured by a new own check. Sign-off cannot hold them to it (below).
+This drop is release 1.2. It repairs one fault of release 1.1 (commit `04868ff`) in both
+revisions: an octal Get Feature or Read ID whose first edges met a second status update in
+progress could show a state from before the host's own earlier command (WEL 0 about 1 us after
+a 06h, or ID bytes of a TRIM_ID older than the last two writes). Each status bridge now keeps
+two copies of its fields and a select bit, and the SCK side takes the named copy on every edge,
+so no update in progress holds a field back. Dummy counts and edges are unchanged. The base was
+laid out again by the flow from the repaired RTL, and revision B was put onto its spare cells
+by the respin.
 
 No ECO or metal change was carried over by hand: every ECO step (the ECO stage of the base,
 the respin of revision B) runs in the flow, and none of the earlier scripts became unused.
 
 Neither revision is signed off. Both whole sign-off runs end SIGNOFF OPEN with only the
-die-area goal open (run record "Repairs of release 1.1", commits `423cdd4` for the base and
-`e7e24b4` for revision B, 8 threads, `--record`). Closed: function, equivalence, timing in
+die-area goal open (run record "Repairs of release 1.2", commits `926e419` for the base and
+`49b124c` for revision B, 8 threads, `--record`). Closed: function, equivalence, timing in
 every mode and corner, electrical rules, DRC, LVS, antennas, IR drop and the frozen layers of
 the respin. Timing on the SRAM paths, IR drop and power rest on the SRAM macros' typical-only
 views with a 10% derate, so those figures are estimates. Open: the die-area goal, the
 global-route overflow and the SRAM pin slew limit that sign-off cannot hold (below).
 
-A second whole run of the base without `--record` passed `record` against the renewed
-figures; revision B had no such second run, and `make signoff` was not run on a clean checkout
-of this release. The last trial of `make ci` on a clean clone built synthesis, both layouts,
-the respin and all eight views identical to these, and stopped at the proof of revision B's
-ECO synthesis, which now holds `test_mode` at 0 as the respin's proof does (run records "Repairs
-of release 1.1" and "Continuous integration runs").
+Neither revision had a second whole run without `--record`, and `make signoff` was not run on
+a clean checkout of this release. CI trials of `make ci` on clean clones are in the run record
+"Continuous integration runs".
 
 | Target (specification) | Limit | Base | Revision B | Run record |
 |---|---|---|---|---|
-| Lane service time per codeword | at most 1,150 core cycles | 1,128 in the workload, 1,131 at most in the bench runs; about 1,148 at worst by the specification's count | the same | Repairs of release 1.1 (whole sign-off of `423cdd4`) |
-| Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs on the RTL and both netlists; 99.9% and 98.4%; 29 of 30, 19 of 20 | the same figures, with the REFRESH clear bus check beside the testbench | the same |
-| Synthesized cells (planned 83,000) | about 83,000 | 71,558 | 71,581 (ECO synthesis) | the same |
+| Lane service time per codeword | at most 1,150 core cycles | 1,128 in the workload, 1,131 at most in the bench runs; about 1,148 at worst by the specification's count | the same | Repairs of release 1.2 (whole sign-offs) |
+| Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs on the RTL and both netlists; 99.9% and 98.4%; 28 of 30, 19 of 20 | the same figures, with the REFRESH clear bus check beside the testbench | the same |
+| Synthesized cells (planned 83,000) | about 83,000 | 72,460 | 72,483 (ECO synthesis) | the same |
 | Die area at 55% starting utilization (goal) | at most 3,868,854 um2 | 4,402,410 um2: open, the 55% outline did not route | the same outline | Fixed outline at 55% starting utilization |
-| Final netlist equal to the synthesis and to the RTL | proved | proved; 9,160 of 9,174 registers against the RTL, 14 by random runs | proved; 9,162 of 9,177, 15 by random runs | Repairs of release 1.1 |
-| Setup, every mode and corner (estimate on the SRAM paths) | no negative slack | +0.805 ns (func, ss); shift +0.133 ns (`host_cs_n` into its synchronizer) | +0.636 ns; shift +0.126 ns | the same |
-| Hold at ff (estimate on the SRAM paths); recovery, removal | no negative slack | +0.080 ns; +1.094 and +0.257 ns | +0.080 ns; +1.094 and +0.255 ns | the same |
+| Final netlist equal to the synthesis and to the RTL | proved | proved; 9,248 of 9,262 registers against the RTL, 14 by random runs | proved; 9,251 of 9,265, 14 by random runs | Repairs of release 1.2 |
+| Setup, every mode and corner (estimate on the SRAM paths) | no negative slack | +0.315 ns (func, ss, into an SRAM); shift +0.725 ns | +0.317 ns; shift +0.714 ns | the same |
+| Hold at ff (estimate on the SRAM paths); recovery, removal | no negative slack | +0.085 ns; +1.387 and +0.310 ns | +0.082 ns; +1.392 and +0.311 ns | the same |
 | Slew, capacitance, fanout; router, antennas, DRC, LVS | met; none | met; 0, 0, pass, pass | the same | the same |
-| SRAM address and mask pin slew (macro's limit, own check) | at most 0.5 ns at ss | 0.321 ns, 0 of 192 over | 0.321 ns, 0 of 192 over | the same |
+| SRAM address and mask pin slew (macro's limit, own check) | at most 0.5 ns at ss | 0.342 ns, 0 of 192 over | 0.342 ns, 0 of 192 over | the same |
 | Static IR drop at the met5 strap ends (estimate) | at most 3% a rail | 0.30% | 0.30% | the same |
-| Power on the workload (typical corner, estimate) | reported | 114.3 mW | 114.3 mW | the same |
+| Power on the workload (typical corner, estimate) | reported | 115.1 mW | 115.1 mW | the same |
 | Frozen layers and layer XOR (respin) | cells through li1 as the base | - | 6 of 6; no difference through li1 | the same |
-| Spare gates a change (respin) | at most 30 | - | 11 and 28 (and 3 flops) | the same |
+| Spare gates a change (respin) | at most 30 | - | 13 and 26 (and 3 flops) | the same |
 | Hand-off models against the block | no port's slack better on the model | equal at every port arc (784) | equal at every port arc (840) | the same |
-| Global-route overflow | none | 18,782 tracks over: open | the same layout below met5 but for the respin's nets | the same |
-| Own layout checks: SCK insertion, host output path, CS# clear, scan shift, fabric reset | at most 3.5 ns; 7 ns less 0.6; met; 16 chains; no clk register through the reset arcs | 2.43 ns at ss; +2.29 ns; met; 16 of 16; none, hclk registers +5.055 ns | 2.44 ns; +2.11 ns; met; 16 of 16; none, hclk registers +5.056 ns | the same |
+| Global-route overflow | none | 17,231 tracks over: open | the same layout below met5 but for the respin's nets | the same |
+| Own layout checks: SCK insertion, host output path, CS# clear, scan shift, fabric reset | at most 3.5 ns; 7 ns less 0.6; met; 16 chains; no clk register through the reset arcs | 2.35 ns at ss; +2.61 ns; met; 16 of 16; none, hclk registers +3.126 ns | 2.36 ns; +2.61 ns; met; 16 of 16; none, hclk registers +2.913 ns | the same |
 
 Open items stand in `signoff/pending`, each with its reason:
 
@@ -77,8 +70,8 @@ Open items stand in `signoff/pending`, each with its reason:
 - tool: the SRAM address and mask pins are held to 0.5 ns by the layout's copy of the macro
   Liberty, and measured by the own check `make sram-pin-slew`. Sign-off waives their 0.04 ns
   Liberty limit and then holds them to the constraints' design-wide 1.5 ns, because its timer
-  takes a slew limit on the design, clocks and ports only; a design-wide 0.5 ns would bind
-  78,220 other pins.
+  takes a slew limit on the design, clocks and ports only (tried again with signoff 1.6: pins,
+  instances and library cells are refused); a design-wide 0.5 ns would bind 78,220 other pins.
 
 The known weaknesses and limits of the block and its views are listed once, in the Sambre-SNC
 integration notes (`doc/integration.rst`), section Open items.
