@@ -73,7 +73,7 @@ line is ``PASS``.
    * - ``bch_encoder_tb``
      - The encoder's parity on vectors from the model.
    * - ``host_if_tb``
-     - The SCK side and its crossings, with torn samples of both status bridges.
+     - The SCK side and its crossings, with copies in motion at the status bridges.
    * - ``core_page_read_tb``, ``core_program_tb``
      - Page reads and programs through the core's datapath.
    * - ``core_page_ctrl_tb``
