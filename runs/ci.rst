@@ -51,5 +51,23 @@ from a clean clone of the repository with an empty build folder and an empty HOM
        holds ``test_mode`` at 0 (``equiv.mk``), and the difference in test mode is listed in
        the integration notes. ``equiv-respin`` and its self-test did not run in this trial.
 
+   * - ``926e419``
+     - 50 min, stopped
+     - Release 1.2's first trial (``ci16``), stopped by hand in the ECO stage after revision B's
+       whole sign-off on the main build had failed ``electrical`` on the respin that this
+       commit builds. Every step before it had passed.
+   * - ``49b124c``
+     - 92 min
+     - Release 1.2's code (``ci16`` again, from an empty folder), with whole sign-off runs of the
+       main build sharing the machine for 40 of its minutes. Every step passed. ``bench-bad``
+       caught 9 of 9 and ``bench-bad-b`` 35 of 35. Synthesis, the repaired and respin DEF files,
+       the ECO synthesis netlist and all eight views were identical to the main build's and to
+       the committed copies. Layer XOR clean through li1. Proofs: synthesis 23 s, layout 23 s,
+       revision B's ECO synthesis 19 s, respin 35 s, and both self-tests not equivalent (136 s,
+       112 s, the respin's at ``ahb_hrdata[16]``). This build, with the
+       later commits up to ``724861d`` (documents and records only) pulled in, then ran ``make
+       signoff`` in 62 minutes: both revisions SIGNOFF OPEN with only the die-area goal, 30 and
+       31 passed, ``record`` passing against the renewed figures.
+
 Commits between ``256238f`` and release 1.0 (``671d7e1``) changed documents, run records and the
 pending list only.

@@ -169,6 +169,16 @@ spare coverage 12 of 12, supply points, scan shift 16 of 16, four-state reset ch
 routing layers differ. ``make bench-bad`` caught 7 of 7 before the two survivor copies were
 added.
 
-Not run on this build: a whole sign-off of either revision without ``--record``, ``make
-signoff`` on a clean checkout, and the project's own equivalence proofs (``make equiv``,
-``equiv-synth-b``, ``equiv-respin``), which run in CI.
+A second whole run of revision B without ``--record``, at ``724861d`` on the same build (only
+documents and records changed since ``49b124c``), ended SIGNOFF OPEN with 31 passed, ``record``
+among them, against the renewed figures. The base had no such second run on this build.
+
+``make signoff`` then ran on the clean clone of the CI trial (``ci16``) at ``724861d``, in 62
+minutes: views, own checks and a whole sign-off for each revision, without ``--record``. Both
+ended SIGNOFF OPEN with only the die-area goal (base 30 passed, revision B 31), ``record``
+passing, and the base's figures equal to those above.
+
+The project's own equivalence proofs ran in the CI trial of ``49b124c`` (run record "Continuous
+integration runs"): ``make equiv`` (synthesis 23 s, layout 23 s, self-test not equivalent as it
+must be), ``equiv-synth-b`` 19 s, ``equiv-respin`` 35 s, whose self-test finds the difference at
+``ahb_hrdata[16]`` (112 s).

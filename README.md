@@ -38,9 +38,10 @@ the respin. Timing on the SRAM paths, IR drop and power rest on the SRAM macros'
 views with a 10% derate, so those figures are estimates. Open: the die-area goal, the
 global-route overflow and the SRAM pin slew limit that sign-off cannot hold (below).
 
-Neither revision had a second whole run without `--record`, and `make signoff` was not run on
-a clean checkout of this release. CI trials of `make ci` on clean clones are in the run record
-"Continuous integration runs".
+The CI trial of `make ci` on a clean clone of `49b124c` passed in 92 minutes, with synthesis,
+both layouts, the respin and all eight views identical to these, and `make signoff` on that
+clone at `724861d` ended SIGNOFF OPEN for both revisions with only the die-area goal and
+`record` passing (run records "Continuous integration runs" and "Repairs of release 1.2").
 
 | Target (specification) | Limit | Base | Revision B | Run record |
 |---|---|---|---|---|
